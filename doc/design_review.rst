@@ -1,0 +1,115 @@
+Entiat-TMU design review
+========================
+
+The plan was reviewed against the requirements before design work began. The table gives each fault
+that the review showed with a concrete case, and the fix made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR1
+     - A C read of C0 row 1 waits while cr_ready is low, and a tile write to that row accepted a
+       cycle later is written first, so the read returns the new row. A tile write and an op
+       accepted in the same cycle had no order, and a read and a write of one address in the same
+       cycle were undefined in the 1R1W macro.
+     - high
+     - Tile writes and C reads of one C bank keep their acceptance order. Transfers accepted in the
+       same cycle are ordered tile write, C read, op. The macro never sees a read and a write of
+       one address in the same cycle.
+     - bench run test=ordering
+     - open
+   * - DR2
+     - A real op on pairs 1+1i × 1+1i gives an exact zero sum. C = 0x0D800000 (2^-100) lies below
+       the window, becomes a sticky bit and gives 0x00000000, and C = 0x1F800001 gives 0x1F800000.
+     - high
+     - A zero lane sum with no special bit set returns C, with a subnormal C flushed to a zero of
+       its sign.
+     - test=vectors and the model vectors
+     - open
+   * - DR3
+     - With CTRL = 0x2 (enable clear, gating on), a core reset alone never opens the gate of the
+       ring registers, so CTRL stays 0x2 and queued ops never issue. At power-up the gate enables
+       are unknown.
+     - high
+     - Every gate enable is ORed with the synchronized reset of its domain. CTRL sits on the
+       free-running clock.
+     - test=core_reset, the four-state reset simulation, and gate-level runs from random starts
+     - open
+   * - DR4
+     - A ring reset alone comes after a node has forwarded the first two bytes of a write. The node
+       then reads the address byte as a hop count, the write lands on the wrong register, and
+       packet framing stays lost.
+     - high
+     - ring_in_start and ring_out_start mark the first byte of a packet. After a reset the node
+       drops bytes until a start, and a start inside a packet drops the partial packet with no
+       access.
+     - test=ring_reset
+     - open
+   * - DR5
+     - A ring write is crossing when a short core reset ends. The core performs the write after
+       the reset, but the separately synchronized reset status reaches the node first, so the reply
+       reports an error for a write that took effect.
+     - medium
+     - The acknowledge follows the synchronized request in every state, core reset included, and
+       carries a done bit that is set only when the core performed the access.
+     - test=core_reset
+     - open
+   * - DR6
+     - The synchronized ring reset rises at the second edge, but the ready flop clears one edge
+       later, so a byte is accepted in reset and lost. op_ready, tw_ready, cr_req_ready, cr_valid
+       and ring_out_valid behave the same way.
+     - medium
+     - Every ready and valid output is ANDed with the inverse of the synchronized reset of its
+       domain. Ready rises one cycle after the reset ends.
+     - test=reset_edges
+     - open
+   * - DR7
+     - A lane of about 4,000 cells and 550 scan flops needs 455 to 500 µm², and its planned
+       25 × 18 µm region holds 450 µm², over 100% local density. The centre could not hold eight
+       legal lanes.
+     - high
+     - Lane regions are sized from trial synthesis at no more than 70% (about 650 µm²). Macro pairs
+       face into channels that open onto the logic.
+     - trial placement density map and the CI floorplan check
+     - open
+   * - DR8
+     - 7,000 scan flops take 2,552 µm² and leave 0.074 µm² a cell for the rest, below the smallest
+       datapath cells of the kit. Hold and tree buffers add about 6,200 cells. The 110 × 165 µm
+       outline would start near 61%.
+     - medium
+     - The outline is derived with the scan flops counted, now about 113 × 169 µm. At least 8,000
+       buffers and 900 flops in the tile write port are budgeted.
+     - first synthesis cell count in runs/, and the placed utilization
+     - open
+   * - DR9
+     - The 256 write data pins of a B macro lie in 12.24 µm. At FF each needs about 63 ps of hold,
+       three to five BUFx2, so 1,280 buffers (93 µm²) must fit a 6 µm strip of 73 µm².
+     - medium
+     - About 15 µm of placeable space is kept before each pin window. Clocking the macros early
+       enough that no hold buffers are needed, checked at FF, is the alternative.
+     - hold at FF after the clock tree, with the buffer count at each macro, in runs/
+     - open
+   * - DR10
+     - At 2 to 3 W/mm² on average and twice that over the lanes, one feed point a bump on a 50 µm
+       pitch gives a drop of 3.4 to 5.2%, over the 3% limit. Feeding every strap would hide it.
+     - medium
+     - Bumps on a 50 µm pitch for each rail, under 16 µm pads, give the feed points. The mesh is
+       densest over the lanes, and the drop is checked on the trial placement.
+     - drop estimate at placement, and signoff ir
+     - open
+   * - DR11
+     - Loads for the next instruction take 416 macro writes. With one staging register and a
+       three-cycle handoff for each of 48 beats, the retire interval reaches about 560 cycles,
+       over 520.
+     - medium
+     - The tile write staging holds two beats, so the port takes the next beat while the previous
+       one is written.
+     - test=workload, FIGURE retire_interval
+     - open

@@ -1,0 +1,368 @@
+Entiat-TMU plan
+===============
+
+Entiat-TMU is the complex FP16 tile multiply unit of one server-CPU core for virtualized radio
+access. The die carries 32 copies, one for each core, so the block is hardened once in ASAP7 and its
+area counts 32 times. It runs at 850 MHz (1.176 ns) at the SS corner.
+
+Design
+------
+
+The core issues two instructions on tiles of 16 rows by 16 complex pairs. A pair is two FP16 values
+in one 32-bit word, with the real part in bits 15:0. For every element of the 16 × 16 FP32 tile C,
+the real-part instruction adds the sum over k of (Are·Bre − Aim·Bim) and the imaginary-part
+instruction adds the sum over k of (Are·Bim + Aim·Bre), where A is A[i][k] and B is B[k][j].
+The 32 products and C are added exactly and rounded once, so the result does not depend on the order
+of the products. You reach the block through the ports, registers and register ring of the interface
+specification (doc/interface.rst), which also gives the ordering rules and the resets.
+
+Each element is computed by one lane, the feedback-accumulator processing element of "Hardware
+Acceleration Technology of Matrix Multiplier Based on Systolic Array" (section 2.1). Its adder works
+on an exact fixed-point grid in place of a floating-point adder, so the loop closes in one cycle
+with no alignment or rounding. The tiles are double-buffered so that loads overlap compute, as in "A
+Coprocessor for Double-Precision Floating-Point Matrix Multiplication" (sections 2.1 and 2.2).
+
+The number of lanes, LANES in rtl/tmu_pkg.sv, is 8. An instruction takes 16 × 256/LANES cycles,
+which is 512 at 8 lanes. You may set LANES to 4 only if first synthesis shows that 8 lanes land far
+from the planned size. In the sustained workload, back-to-back instructions on ping-pong tiles
+retire at most 16 × 256/LANES + 8 cycles apart (520 at 8 lanes).
+
+The units are tmu_sequencer, tmu_feeder, tmu_lane, tmu_complete, tmu_tile_write, tmu_c_read,
+tmu_ring and tmu_ring_regs, one module a file, under the top, tmu, which is the only level of the
+design. Macros, clock gates and synchronizers sit behind wrappers (tmu_sram_a, tmu_sram_b,
+tmu_sram_c, tmu_clock_gate, tmu_sync and tmu_reset_sync).
+
+Pipeline
+--------
+
+The sequencer steps through row i, then column group h, then pair k. Every cycle it reads A word
+{i, k} and B word {slot, k, h}, and lane n takes pair n of the B word, so the eight lanes work in
+lockstep on columns 8h to 8h + 7 of row i. After 16 pairs every lane holds a finished element, and
+the next element starts in the following cycle. With 4 lanes there are four column groups, and each
+B word is read twice.
+
+========  ============================================  ============================================
+Stage     Work                                          Registered at the end
+========  ============================================  ============================================
+F0        sequencer step (i, h, k), addresses, enables  in the A and B macros
+F1        macro read, 218 ps after the clock (typical)  A pair and B word, at the macro pins
+F2        B bank select, A broadcast along the trunk    lane inputs (A pair, B pair, token)
+L1        decode, 11 × 11 partial products to two rows  carry-save products, exponent sums, specials
+L2        carry-propagate add, shift counts, signs      two 22-bit products, shift counts, signs
+L3        placement shift, inversion if negative        two placed 86-bit products
+L4        acc = (first ? 0 : acc) + p0 + p1             accumulator and special bits
+L5        load on the last pair of an element           result register
+Gather    one hop toward the completion unit            next result register of the chain
+K stages  unpack C, add, normalize, round, pack         C word, written with both elements
+========  ============================================  ============================================
+
+For the real op p0 is Are·Bre and p1 is −(Aim·Bim). For the imaginary op p0 is Are·Bim and p1 is
+Aim·Bre, so the lane swaps the B halves at L1. L3 inverts a negative product, and L4 injects the two
+carries that complete the negations at bit 0, one in the empty carry position of the 3:2 compressor
+and one as the carry-in of the adder. L4 is the accumulate loop and holds only the clear select, the
+3:2 compression of the accumulator and both products, and the 86-bit carry-propagate add. Stages
+before L4 may be split when trial placement asks for it, because they only add latency.
+
+The result registers form a chain that visits every lane once in floorplan order and ends at the
+completion unit, so each hop joins two neighbouring lanes. At 8 lanes the completion unit takes one
+sum a cycle for 8 cycles and idles for 8. It reads each C word so that the word is registered at the
+macro pins when the first of its two elements arrives, and writes it once both are rounded. The
+number of completion stages only sets latency, and the RTL has six. An instruction retires when its
+last C word is written.
+
+Arithmetic
+----------
+
+Each product, negated for the term Aim·Bim of the real op, is placed exactly on an 86-bit
+two's-complement grid whose least significant bit weighs 2^-48 and whose sign bit weighs 2^37. The
+smallest FP16 normal is 2^-14 with 10 fraction bits, so every product is a multiple of 2^-48. A
+product of the 11-bit significands ma and mb with biased exponents ea and eb is
+ma·mb·2^(ea + eb − 2) grid units. The largest product is 65504² = 4,290,774,016, and 32 of them give
+137,304,768,512, below 2^37 = 137,438,953,472. Every sum of an element is therefore exact on the
+grid, in both signs.
+
+Each lane also keeps a NaN bit, a +Inf bit, a −Inf bit and an invalid bit, ORed over the 32 products
+of the element. A product with a NaN operand, or of an infinity and a zero, sets the NaN bit. A
+product of an infinity and a nonzero value sets the bit of its infinity, whose sign includes the
+negation of the real op. Neither adds to the sum. FP16 subnormal operands read as zero.
+
+C is an FP32 value, and a subnormal C reads as a zero of its own sign. With op bit 6 set, C is not
+read and +0 takes its place. Opcodes 2 and 3 are reserved and have no effect. For opcodes 0 and 1
+the completion unit applies the first rule that matches:
+
+=====  ==================================================================  ==================
+Rule   Condition                                                           Result
+=====  ==================================================================  ==================
+1      a NaN among the products or in C, or +Inf and −Inf both present     0x7FC00000
+2      an infinity among the products or in C                              that infinity
+3      the lane sum is exactly zero                                        C after the flush
+4      sum + C is exactly zero                                             +0
+5      otherwise                                                           sum + C, rounded
+=====  ==================================================================  ==================
+
+Rule 3 keeps the sign of a zero C and keeps a C far below the grid, which the window would otherwise
+reduce to a sticky bit (DR2). Rule 5 rounds the exact sum + C to nearest, ties to even,
+at 24 significant bits with an unbounded exponent. A rounded magnitude of 2^128 or more gives the
+infinity of its sign and sets the overflow flag. A rounded magnitude below 2^-126 gives a zero of
+its sign and sets no flag. The invalid and overflow flags set the sticky bits of STATUS.
+
+Note that neither range case can occur. A nonzero sum lies between 2^-48 and 2^37 in magnitude, so a
+nonzero exact total lies between 2^-72 and 2^128 − 2^103, the least value that rounds to 2^128.
+STATUS.overflow therefore stays clear in every run.
+
+Invalid is raised by any of the following, and a quiet NaN alone raises nothing:
+
+* an FP16 signaling NaN operand (exponent 31, mantissa nonzero, mantissa bit 9 clear), whatever the
+  other operand of its product
+* an infinity times a zero, where a subnormal counts as zero
+* both infinities present among the products and C
+* C an FP32 signaling NaN, unless op bit 6 is set
+
+Rule 5 adds C to the sum on a window of 138 bits, the grid extended by 26 bits at each end (least
+significant bit 2^-74, sign 2^63). A C with bits below 2^-73 is smaller than 2^-50, while a nonzero
+sum is at least 2^-48, so their total is above 2^-49 and its last kept bit lies at 2^-72 or above.
+The 26 bits below the grid therefore hold the kept bits down to 2^-72, a guard bit at 2^-73 and a
+sticky bit at 2^-74. The bits of C below 2^-73 only tell whether the discarded part is zero, so they
+are ORed into the sticky bit, which takes the sign of C, and the rounded result is that of the exact
+total. A C of 2^63 or more lies above the window. Its neighbouring FP32 values are at least 2^39
+away and the sum is below 2^37, so the sum acts as a sticky bit below C and the result is C. Any
+other C fits the window exactly.
+
+Memories
+--------
+
+The tiles are held in six macros of the kit. A B macro holds two B tiles in its two slots. Each A
+and B macro has one port, so the sequencer reads one bank of each while the tile write port loads
+the other. The C macros have one read and one write port.
+
+==========  ==================  ============  ========  ============  ==============================
+Instances   Macro               Size (µm)     Words     Address       Word holds
+==========  ==================  ============  ========  ============  ==============================
+u_a0, u_a1  fakeram7_256x32     8.36 × 42.0   256 × 32  {i, k}        A pair k of row i
+u_b0, u_b1  fakeram7_64x256     33.25 × 46.8  64 × 256  {slot, k, h}  B pairs 8h to 8h + 7 of row k
+u_c0, u_c1  fakeregfile_128x64  8.36 × 33.6   128 × 64  {i, w}        C elements 2w, 2w + 1 of row i
+==========  ==================  ============  ========  ============  ==============================
+
+Within a word, item m (pair or element) lies in bits 32m + 31 to 32m, as fields do on tw_data. The
+six macros take 4,376 µm², and their pins lie on one edge, on M4. The kit ships an empty stub for
+fakeram7_64x256 and a fakeregfile_128x64 model with other ports, so the models in rtl/macros/ follow
+the LEF pins. The macros have a typical view only (read data 218 ps after the clock, 50 ps of setup
+and hold on every input) and carry a 10% derate at every corner. Every figure that rests on their
+timing or power is an estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, at 56% utilization at global placement.
+Utilization counts standard cells with scan flops swapped in, taps and macros over the core. No
+synthesis or placement has run yet, so the cell figures below are estimates, to be replaced by those
+of first synthesis in runs/. The outline is frozen from the measured figures at RTL freeze. Tree,
+hold and repair buffers add at least 8,000 cells after global placement (about 580 µm², three
+points), so the routed block is expected at 59 to 62%.
+
+==============================  ==========  ============
+Item                            Count       Area (µm²)
+==============================  ==========  ============
+logic cells                     44,000      3,700
+scan flops (SDFHx1)             7,000       2,550
+tap cells                       3,800       110
+macros                          6           4,376
+total at global placement                   10,736
+core, 113 × 169 µm                          19,097
+utilization                                 56.2%
+==============================  ==========  ============
+
+The 1,114 core ports stand on the west edge in the pin order of the interface specification: op port
+(34 pins), tile write port (522), core_clk and core_rst_n at mid-height (2), C read port (521) and
+scan (35). Over 169 µm that is 0.152 µm a pin, or 0.30 µm on each of M4 and M6. Half the pins go on
+every sixth M4 track (0.288 µm, 160 µm for 557 pins) and half on every fourth M6 track (0.256 µm,
+143 µm). The ring clock, reset and ring_in ports (13 pins) stand on the north edge and the ring_out
+ports (11 pins) on the south edge.
+
+A port band about 14 µm wide along the west edge holds the port registers in pin order. B0 (R0)
+above B1 (MX) stand on the east edge with their pins facing west, so their read windows (the lowest
+19.5 µm of each pin edge) meet near mid-height, and the B feeder registers sit just west of them.
+A1 (MY) and A0 (R0) stand on the north edge facing each other across a channel that holds the A
+feeder and opens south onto the lane trunk. C1 (MY) and C0 (R0) stand on the south edge in the same
+way, with their channel opening north onto the completion unit. The corners above and below the B
+macros hold the ring node and the ring_out registers, by their pins. A channel enclosed by macros on
+three sides is not used.
+
+The lanes fill the centre in two columns of four, with the trunk between them carrying the A
+broadcast and the tokens. Each lane has its own region at no more than 70% local density, so that
+its loop stays compact. A lane of about 4,000 cells with 550 scan flops takes 455 to 500 µm²
+(estimate), so its region is 650 to 715 µm², near 26 × 25 µm. Eight regions take 5,200 to 5,700 µm²,
+more than the 51 × 93 µm left between the port band, the B fronts and the A and C pairs, so the end
+regions of each column reach up beside the A pair and down beside the C pair. Once you have the
+measured lane area, the floorplan script sizes the regions from it.
+
+Each macro keeps about 15 µm of placeable space in front of its pins for the write registers and
+hold buffers. Every macro input needs hold at FF, and the figures below rest on the typical view, so
+they are estimates.
+
+===========================================  ==========
+Hold at a macro input, FF                    ps
+===========================================  ==========
+hold in the macro view, with 10% derate      55
+hold uncertainty                             8
+required after the clock edge                63
+flop clock to output, less 5% OCV            about 28
+still to add                                 about 35
+one BUFx2                                    11 to 13
+===========================================  ==========
+
+That is three buffers a pin, or up to five where the macro clock arrives 20 ps after the flop clock.
+A B macro has 264 inputs, so it takes 790 to 1,320 buffers (58 to 96 µm²). Its write and control
+pins span 27 µm, so its 15 µm front is about 410 µm² and holds the 256 write registers and the
+buffers (about 190 µm²) at under 50%. An A macro has 42 inputs and a C macro 144. Clocking the
+macros early enough that no hold buffers are needed is the alternative, checked at FF. Tile writes
+are pipelined because only the compute reads are timing critical, and the B write bus crosses the
+lanes on M5 to M7. Signals use M2 to M7, and M8 and M9 carry power only.
+
+Clocking
+--------
+
+==========  =============  ==============  ===============================
+Clock       Period, func   Period, shift   Logic
+==========  =============  ==============  ===============================
+core_clk    1.176 ns       10 ns           everything but the ring node
+ring_clk    5.0 ns         10 ns           ring node
+==========  =============  ==============  ===============================
+
+The clocks are asynchronous. Uncertainty is 35 ps for setup and 8 ps for hold, with 5% OCV on cells
+and nets. Setup is met at SS (0.63 V, 100 °C), and hold at SS and FF. The design is flat, with tmu
+as its only level, so the timing of tmu is the flat timing and no level budgets are needed. Hold at
+the macro pins takes the buffers planned under Floorplan.
+
+Every port is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF. Every data port is registered in the
+port band, so a port path is one flop, a buffer and a short wire. tw_valid and cr_ready each drive
+the load enables of a 512-bit staging register spread over about 78 µm of the band, so their buffer
+trees are planned rather than left to repair.
+
+=====================  ==============  ====================
+Ports                  External delay  Left inside
+=====================  ==============  ====================
+op\_                   530 ps          611 ps
+tw\_                   590 ps          551 ps
+cr\_                   470 ps          671 ps
+ring_in\_, ring_out\_  2.5 ns          2.465 ns
+all, in shift          5 ns            4.965 ns
+=====================  ==============  ====================
+
+The accumulate loop at SS, with LVT cells, is budgeted stage by stage:
+
+=============================================  ==========
+Loop at SS, LVT                                ps
+=============================================  ==========
+scan flop clock to output                      69
+clear gate                                     25
+3:2 compression, one full adder                76
+bit propagate and generate                     43
+seven prefix levels for 86 bits                245
+sum                                            43
+setup                                          25
+logic                                          526
+with 5% OCV                                    552
+period less setup uncertainty                  1,141
+left for wire and buffering                    589
+=============================================  ==========
+
+Wire and buffering, not logic depth, decide the loop. Launch and capture share the lane clock tree
+down to its last buffers, so OCV on the clock costs only a few picoseconds. A lane loop is about
+1,000 cells, so the eight loops take about 15% of all cells against the 35% SLVT cap, and they get
+SLVT cells first. The per-lane loop report gives the slack of every lane at SS with OCV, with no
+exception on any loop path, and its measured slack replaces this budget.
+
+The only crossings are the two reset synchronizers and the four-phase handshake between the ring
+node and the ring registers. The handshake holds address, write flag and data stable while the
+request is asserted, and read data and done while the acknowledge is asserted. Its held buses get a
+maximum delay of one core_clk period (1.176 ns) in both directions, no more than one destination
+period, because their data is used only after the request or acknowledge has passed both
+synchronizer flops. Each reset pin is asynchronous and feeds only its synchronizer, so it gets a
+maximum delay of one period of its clock and no hold check. No other multicycle or false path is
+set.
+
+Resets and modes
+----------------
+
+Each reset pin passes tmu_reset_sync and acts as a synchronous reset in its domain, because no ASAP7
+scan flop has an asynchronous reset. Each ready and valid output is ANDed with the inverse of the
+synchronized reset of its domain (DR6). Every clock gate enable is ORed with that reset, so a reset
+reaches the registers behind a closed gate, and CTRL sits on the free-running clock because it holds
+the override for every gate (DR3). The handshake acknowledge follows the synchronized request in
+every state, core reset included, and done is set only when the core performed the access (DR5).
+
+The modes are func (scan_en at 0) and shift (scan_en at 1, both clocks at 100 MHz). Every flop is a
+scan flop. The 16 chains on core_clk hold about 430 flops each and the one on ring_clk
+about 100 (estimates), so no chain mixes clocks. Every clock gate is an ICG cell behind
+tmu_clock_gate with scan_en on its SE pin, so every gate is open in shift. Gates cover each lane,
+the feeder, the completion unit, the port staging registers and the ring registers.
+
+Power
+-----
+
+Standard cells have M1 and M2 follow-pin rails. Straps on M5 and M6 reach the rails and the M4 pins
+of the macros, and M8 and M9 carry a mesh, densest over the lanes, whose M9 straps are the supply
+pins. The static drop must stay within 3% on each rail, which is 21 mV at the 0.7 V of the typical
+corner where the drop is checked. Since tmu is the only level, the whole 3% is its own.
+
+The core feeds the block through bumps on a 50 µm pitch for each rail, the two rails interleaved,
+each landing on the M9 straps of its rail under a 16 µm pad. You give sign-off the straps under each
+pad as the feed points, because feeding every strap would hide the drop (DR10). At least
+two M9 straps of a rail lie under each pad. The core sets where the bumps fall on the block, so the
+estimate takes the worst position.
+
+================================================  ==================================
+Item                                              Figure
+================================================  ==================================
+macros (the specification's)                      16 mW (4 a 64x256, 2 each other)
+logic (estimate, 0.4 to 0.8 µW a cell)            20 to 40 mW
+average density                                   1.9 to 2.9 W/mm²
+over the lanes                                    about 5 W/mm²
+current a rail at 0.7 V                           51 to 80 mA
+bumps a rail on the core, by position             6 to 12
+drop in M8 and M9 from the pads, worst position   5 to 11 mV
+vias, M5 and M6 straps, rails                     about 2 mV
+expected drop                                     7 to 13 mV, 1.0 to 1.9%
+same mesh fed at one point a bump                 3 to 5.5%
+================================================  ==================================
+
+The drop comes from a sheet model of the M8 and M9 mesh over the floorplan, with the straps of each
+rail covering 12.5 to 25% of each layer and 25 to 40% over the lanes. It takes M8 and M9 at the
+0.40 Ω a square of M7, because the kit gives no figure for them. The logic power is replaced by the
+measured figure of the workload on the final netlist, and the drop is first checked on the trial
+placement, before the outline freezes.
+
+Verification
+------------
+
+The reference model (model/tmu_model.py) computes every element with exact integers under the rules
+of Arithmetic, and model/gen_cases.py writes the directed vectors in tests/cases/. A vector file
+holds 1,026 words: A (256), B (256) and C (256) row by row, the op word, the expected C (256) and a
+flags word (bit 0 invalid, bit 1 overflow). The files are generated and say so.
+
+The self-checking testbench is written from this specification and the interface specification, and
+checks every result against its own model. Its runs take under 40 seconds together:
+
+==================  ==========================================================================
+Run                 Checks
+==================  ==========================================================================
+test=workload       back-to-back instructions on ping-pong tiles with loads in flight,
+                    FIGURE retire_interval and FIGURE lanes (DR11)
+test=random         random tiles, both instructions, accumulate and start from zero, two seeds
+test=vectors        every vector of tests/cases, with STATUS against the flags word (DR2)
+test=ordering       port ordering, back-pressure, reserved encodings, CTRL.enable (DR1)
+test=core_reset     core reset alone in mid-traffic, with gating on and enable clear (DR3, DR5)
+test=ring_reset     ring reset alone in mid-packet, then a packet right after it ends (DR4)
+test=reset_edges    a transfer on every port at the first edge of each reset and just after (DR6)
+test=ring           every register, forwarding, dropped and stray packets
+==================  ==========================================================================
+
+You run sign-off with ``signoff run signoff/tmu.toml``, against the specification's limits in
+signoff/tmu.limits.toml. Every landing runs the lock, design and bench checks, the flow through
+global placement, the equivalence of its netlist with the RTL and the early checks on the placed
+design. The project's own scripts cover the scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the per-lane loop report, the Vt mix,
+utilization and outline, pin sides, and the floorplan and scan settings of the placed design. Flat
+timing across a hierarchy needs no script, because tmu is the only level. ``make signoff`` rebuilds
+the block from a clean checkout to GDS and runs all of these.
