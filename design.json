@@ -8,7 +8,9 @@
     "rtl/tmu_sram_a.sv",
     "rtl/tmu_sram_b.sv",
     "rtl/tmu_sram_c.sv",
+    "rtl/tmu_prefix_add.sv",
     "rtl/tmu_lane.sv",
+    "rtl/tmu_lzc.sv",
     "rtl/tmu_complete.sv",
     "rtl/tmu_feeder.sv",
     "rtl/tmu_sequencer.sv",

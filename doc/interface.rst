@@ -111,7 +111,8 @@ C word is written. Each retire adds one to ICOUNT. Back-to-back instructions on 
 retire at most 520 cycles apart.
 
 An op with a reserved opcode takes its place in the queue and is dropped when it reaches the head.
-It holds no bank, writes nothing, sets no flag and is not counted in ICOUNT.
+It holds no bank, writes nothing, sets no flag and is not counted in ICOUNT. Like any op at the head,
+it waits there while CTRL.enable is clear.
 
 Clearing CTRL.enable stops issue. An instruction already issued runs to retire, queued ops wait,
 and the op port keeps accepting until the queue is full.

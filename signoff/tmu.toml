@@ -25,3 +25,43 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# crossings, named by the registers that launch them
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each entering the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops take their chain, not the pins; the shift simulation covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req*"]
+reason = "four-phase request level from the ring node into a two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.ack*"]
+reason = "four-phase acknowledge level from the ring registers into a two-flop synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.packet*"]
+reason = "write flag, address and write data stay in the packet while the request is high, and the core reads them behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.rdata*", "u_ring_regs.done*"]
+reason = "read data and done stay stable while the acknowledge is high, and the ring node takes them behind its synchronized acknowledge"
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out to 0"
