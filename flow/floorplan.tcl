@@ -1,0 +1,134 @@
+# Entiat-TMU floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/libraries.tcl
+source $flow_dir/helpers.tcl
+
+# read technology, cells and macros
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# read the netlist
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set site [[$db findMaster BUFx2_ASAP7_75t_L] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# count the cell and macro areas
+# Every DFFHQN flop is counted at the area of the SDFHx1 that replaces it.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area [scan_twin $master]]}]
+  }
+}
+
+# size the core
+# Taps are counted from the outline they fill, so the size is found in a few passes.
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[um [$tap getWidth]] * $row_height}]
+set tap_total 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_area [expr {($cell_area + $macro_area + $tap_total) / $core_utilization}]
+  set core_width [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $site_width}]]
+  set core_height [snap [expr {$core_width * $core_aspect}] [expr {2 * $row_height}]]
+  set rows [expr {round($core_height / $row_height)}]
+  set taps_per_row [expr {round($core_width / $tap_distance) + 1}]
+  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+}
+set core_x0 $die_margin
+set core_y0 $die_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $die_margin}]
+set die_y1 [expr {$core_y1 + $die_margin}]
+puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, taps about %.1f um2" \
+  $core_width $core_height $cell_area $macro_area $tap_total]
+
+# make the outline, rows and tracks
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# find the macros
+set macros_a [macros_of fakeram7_256x32]
+set macros_b [macros_of fakeram7_64x256]
+set macros_c [macros_of fakeregfile_128x64]
+set width_a [um [[[lindex $macros_a 0] getMaster] getWidth]]
+set height_a [um [[[lindex $macros_a 0] getMaster] getHeight]]
+set width_b [um [[[lindex $macros_b 0] getMaster] getWidth]]
+set height_b [um [[[lindex $macros_b 0] getMaster] getHeight]]
+set width_c [um [[[lindex $macros_c 0] getMaster] getWidth]]
+set height_c [um [[[lindex $macros_c 0] getMaster] getHeight]]
+
+# place the B pair on the east edge
+# B0 stands above B1, which is mirrored so that both read windows (the
+# lowest part of each pin edge) meet at mid-height, beside the lanes. B1
+# sits two M4 tracks below abutment, since its pins snap to the tracks.
+set b_x [expr {$core_x1 - $width_b}]
+set b_mid [snap [expr {$core_y0 + $core_height / 2}] [expr {8 * $row_height}]]
+place_macro -macro_name [[lindex $macros_b 0] getName] -location [list $b_x $b_mid] -orientation R0
+set b1_y [expr {[um [[[lindex $macros_b 0] getBBox] yMin]] - $height_b - 0.096}]
+place_macro -macro_name [[lindex $macros_b 1] getName] -location [list $b_x $b1_y] -orientation MX
+
+# centre the A and C channels on the trunk
+# The trunk runs midway between the port band and the placeable strip in
+# front of the B pin windows.
+set trunk_x [expr {($core_x0 + $port_band_width + $b_x - $pin_front_space) / 2}]
+set channel_west [expr {$trunk_x - $pin_front_space / 2}]
+set channel_east [expr {$trunk_x + $pin_front_space / 2}]
+
+# place the A pair on the north edge
+# A1 is mirrored so that its pins face A0 across the channel.
+set a_y [expr {$core_y1 - $height_a}]
+place_macro -macro_name [[lindex $macros_a 1] getName] -location [list [expr {$channel_west - $width_a}] $a_y] -orientation MY
+place_macro -macro_name [[lindex $macros_a 0] getName] -location [list $channel_east $a_y] -orientation R0
+
+# place the C pair on the south edge
+place_macro -macro_name [[lindex $macros_c 1] getName] -location [list [expr {$channel_west - $width_c}] $core_y0] -orientation MY
+place_macro -macro_name [[lindex $macros_c 0] getName] -location [list $channel_east $core_y0] -orientation R0
+
+# cut rows and insert taps
+# Rows stop one halo short of every macro, so that the router has room to
+# drop vias onto the M4 pins and the rails end clear of the obstruction.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# build the power grid
+set lane_x0 [expr {$core_x0 + $port_band_width}]
+set lane_x1 [expr {$b_x - $pin_front_space}]
+set lane_y0 [expr {$core_y0 + $height_c}]
+set lane_y1 $a_y
+source $flow_dir/power_grid.tcl
+
+# place the pins
+source $flow_dir/pins.tcl
+
+# set routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# save
+set out $::env(STAGE_OUTPUT)
+file mkdir $out
+write_db $out/$design.odb
+write_def $out/$design.def
+report_utilization $out/utilization.rpt 1

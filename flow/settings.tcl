@@ -1,0 +1,85 @@
+# Entiat-TMU flow settings
+
+set design tmu
+set flow_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set thread_count 4
+
+# libraries
+# The R cell LEF is read for its tap cell only.
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_masters {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
+set cell_vts {LVT SLVT}
+set corner_tag SS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* ASYNC* DHL* DLL*}
+
+# floorplan
+# The port band is 12 um, 2 um under the plan's estimate, because the lane
+# band between it and the B strip must hold eight lanes at 70%.
+set core_utilization 0.56
+set core_aspect 1.5
+set die_margin 1.08
+set port_band_width 12.0
+set pin_front_space 15.0
+set macro_halo_x 0.54
+set macro_halo_y 0.54
+
+# pins
+set west_pin_layers {M4 M6}
+set west_pin_margin 2.0
+set ring_pin_layer M5
+set ring_pin_pitch 0.48
+set ring_pin_corner_space 3.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set mesh_pitch 12.0
+set mesh_width 1.6
+set m7_width 0.544
+
+# scan
+set plain_flop_pattern {^DFFHQNx[0-9]+_ASAP7_75t_(L|SL|R)$}
+set scan_flop_base SDFHx1_ASAP7_75t_
+set scan_chains_core 16
+set scan_chains_ring 1
+set scan_band 5.4
+set sync_first_stage_regexp {[./](meta|sampled)\$}
+
+# lanes
+set lane_count 8
+set lane_density 0.70
+set lane_instance_regexp {^(.*?lane[^./]*?(?:\[|_)([0-9]+)\]?(?:[./]u_lane)?)[./]}
+set lane_gap 0.54
+set trunk_width 2.16
+set complete_instance_regexp {^(u_complete)[./]}
+set complete_density 0.70
+set accumulator_regexp {[./]acc\[[0-9]+\]}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+
+# drop estimate
+set bump_pitch 50.0
+set bump_pad 16.0
+set upper_mesh_resistance 0.01
+set logic_power_mw 40.0
+set macro_power_mw {fakeram7_64x256 4.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
+set supply_voltage 0.70
+set slow_supply_voltage 0.63
