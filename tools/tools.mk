@@ -1,0 +1,45 @@
+# Entiat-TMU tool commands
+
+# synthesis
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+  -top $(TOP) -out $(SYNTH_DIR) -threads $(THREADS) -sdc $(SYNTH_SDC) \
+  -libs "$(SS_LIBS) $(MACRO_LIBS)" -lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+  -sources "$(RTL_FILES)"
+
+# place and route, followed by a script and its words
+PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# simulator, followed by sources or -f LIST and --top
+SIMULATE = poppy sim --threads $(THREADS)
+
+# equivalence of a netlist with the RTL
+EQUIV_REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) \
+  $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
+  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) $(MACRO_MODELS)
+EQUIV = eqcheck --config job.yaml
+EQUIV_BUDGET_S = 3600
+
+# Compare every clock and hold scan_en low. The pulse rule is left off because
+# the block has two clocks, so glitches and crossings are not judged here.
+# Synthesis stages are no hints here, since they name the macros as Liberty cells
+# while the reference holds them as boxes.
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'ring_clk']
+constants: {scan_en: 0}
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQUIV_JOB
