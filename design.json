@@ -40,7 +40,7 @@
   "model": "model/tmu_model.py",
   "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -14,6 +14,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, which carry nothing there but stay timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
@@ -32,12 +41,6 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each entering the two-flop synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their chain, not the pins; the shift simulation covers them"
 
 [[crossing]]
 scheme = "synchroniser"
