@@ -11,7 +11,20 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # simulator, followed by sources or -f LIST and --top
-SIMULATE = poppy sim --threads $(THREADS)
+SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS)
+
+# Liberty cell models for gate-level simulation, followed by the output file.
+# Clock gates get no model (UTIL-014), so the scan testbench brings its own.
+CELL_MODELS = gatesyn models $(addprefix --lib ,$(SS_LIBS)) -o
+
+# scan shift run of a netlist, given the folder that holds files.f and chains.svh
+# In shift the scan data drives the macro enables at random, so the register file
+# model reports read and write collisions. These errors do not set the exit code,
+# and the testbench fails the run with $fatal on its own findings.
+simulate_scan = $(SIMULATE) -nospecify --timescale 1ns/1ps --error-exit 0 -f $(1)/files.f -I $(1) --top scan_tb
+
+# four-state reset run of the RTL, given the folder that holds files.f
+simulate_x = $(SIMULATE) -f $(1)/files.f --top xsim_tb
 
 # equivalence of a netlist with the RTL
 EQUIV_REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) \
