@@ -102,6 +102,86 @@ early: $(EARLY_DEF)
 	@echo "early: signoff checks the constraints on $(EARLY_DEF) into $(EARLY_OUT)"
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
+# scan shift simulation of a stitched netlist, by default the routed one
+SCAN_NETLIST = $(BUILD)/$(TOP)/final/$(TOP).v
+SCAN_SIM_DIR = $(BUILD)/$(TOP)/scan_sim
+SCAN_BAD_DIR = $(SCAN_SIM_DIR)/bad
+SCAN_CHAINS = tests/scan/scan_chains.py
+CELL_MODEL_FILE = $(SCAN_SIM_DIR)/cells.v
+SCAN_BAD_CHAIN = 5
+
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad
+
+$(SCAN_SIM_DIR)/models.sha256: FORCE
+	@$(STAMP) $@ '$(CELL_MODELS)' $(SS_LIBS)
+
+$(CELL_MODEL_FILE): $(SCAN_SIM_DIR)/models.sha256
+	@echo "scan-sim: cell models into $@"
+	@$(CELL_MODELS) $@ > $(SCAN_SIM_DIR)/models.log 2>&1 || { cat $(SCAN_SIM_DIR)/models.log; exit 1; }
+
+# Trace the chains of a netlist and shift them, in one shell command that fails on
+# any error and leaves the log in the folder. Arguments: netlist, folder.
+define scan_shift
+mkdir -p $(2) && \
+$(SCAN_CHAINS) trace $(1) $(2)/chains.svh --stubs $(2)/physical.v --models $(CELL_MODEL_FILE) && \
+printf '%s\n' $(CELL_MODEL_FILE) $(2)/physical.v tests/scan/clock_gate_cells.sv $(MACRO_MODELS) \
+  $(1) tests/scan/scan_tb.sv > $(2)/files.f && \
+echo "scan-sim: shifting $(1), log in $(2)/scan.log" && \
+{ $(call simulate_scan,$(2)) > $(2)/scan.log 2>&1; status=$$?; \
+  grep -E '^(scan|SCAN)' $(2)/scan.log; \
+  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(2)/scan.log || { tail -4 $(2)/scan.log; false; }; }
+endef
+
+scan-sim: $(SCAN_NETLIST) $(CELL_MODEL_FILE)
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_SIM_DIR)) \
+	  || { echo "scan-sim: FAIL, $(SCAN_NETLIST)"; exit 1; }
+	@echo "scan-sim: PASS, every chain of $(SCAN_NETLIST) shifts"
+
+# the same on two copies with a fault on one chain, both of which must fail
+scan-sim-bad: $(SCAN_NETLIST) $(CELL_MODEL_FILE)
+	@echo "scan-sim-bad: a swapped link, then a tied scan enable, on chain $(SCAN_BAD_CHAIN) of copies of $(SCAN_NETLIST)"
+	@mkdir -p $(SCAN_BAD_DIR)
+	@$(SCAN_CHAINS) break $(SCAN_NETLIST) $(SCAN_BAD_DIR)/link.v --fault link --chain $(SCAN_BAD_CHAIN) | tail -1
+	@if $(SCAN_CHAINS) trace $(SCAN_BAD_DIR)/link.v $(SCAN_BAD_DIR)/link.svh > $(SCAN_BAD_DIR)/link.log 2>&1; then \
+	  echo "scan-sim-bad: FAIL, the trace passed the swapped link"; exit 1; fi
+	@grep -E 'on no chain|FAIL' $(SCAN_BAD_DIR)/link.log
+	@grep -q 'registers are on no chain' $(SCAN_BAD_DIR)/link.log \
+	  || { echo "scan-sim-bad: FAIL, the trace failed for another reason"; exit 1; }
+	@echo "scan-sim-bad: the trace failed the swapped link, as it must"
+	@$(SCAN_CHAINS) break $(SCAN_NETLIST) $(SCAN_BAD_DIR)/scan_enable.v --fault scan-enable --chain $(SCAN_BAD_CHAIN) | tail -1
+	@if ( $(call scan_shift,$(SCAN_BAD_DIR)/scan_enable.v,$(SCAN_BAD_DIR)) ) > $(SCAN_BAD_DIR)/shift.out 2>&1; then \
+	  cat $(SCAN_BAD_DIR)/shift.out; echo "scan-sim-bad: FAIL, the simulation passed the tied scan enable"; exit 1; fi
+	@grep -E '^scan: chain $(SCAN_BAD_CHAIN) |^SCAN' $(SCAN_BAD_DIR)/scan.log
+	@grep -q '^SCAN FAIL: 1 of' $(SCAN_BAD_DIR)/scan.log \
+	  || { echo "scan-sim-bad: FAIL, the simulation failed for another reason"; exit 1; }
+	@echo "scan-sim-bad: PASS, the simulation failed chain $(SCAN_BAD_CHAIN) alone, as it must"
+
+# four-state reset simulation of the RTL
+XSIM_DIR = $(BUILD)/$(TOP)/xsim
+XSIM_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) tests/xsim/xsim_tb.sv
+
+xsim:
+	@echo "xsim: RTL from unknown state, log in $(XSIM_DIR)/xsim.log"
+	@mkdir -p $(XSIM_DIR)
+	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
+	@$(call simulate_x,$(XSIM_DIR)) > $(XSIM_DIR)/xsim.log 2>&1; status=$$?; \
+	  grep -E '^(xsim|XSIM)' $(XSIM_DIR)/xsim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XSIM PASS' $(XSIM_DIR)/xsim.log; then \
+	    tail -4 $(XSIM_DIR)/xsim.log; echo "xsim: FAIL"; exit 1; fi
+	@echo "xsim: PASS, every control output is known after reset"
+
+# the same without the reset, which must report unknown outputs
+xsim-bad:
+	@echo "xsim-bad: RTL with the reset skipped, log in $(XSIM_DIR)/skip_reset.log"
+	@mkdir -p $(XSIM_DIR)
+	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
+	@if $(call simulate_x,$(XSIM_DIR)) +skip_reset > $(XSIM_DIR)/skip_reset.log 2>&1; then \
+	  echo "xsim-bad: FAIL, the run passed without a reset"; exit 1; fi
+	@grep -E '^(xsim|XSIM)' $(XSIM_DIR)/skip_reset.log
+	@grep -q '^xsim: FAIL after both resets, cycle 0: unknown op_ready' $(XSIM_DIR)/skip_reset.log \
+	  || { echo "xsim-bad: FAIL, the run failed for another reason"; exit 1; }
+	@echo "xsim-bad: PASS, the run without a reset reported unknown outputs, as it must"
+
 clean:
 	@echo "clean: removing $(BUILD)/$(TOP), $(BENCH_OUT)"
 	rm -rf $(BUILD)/$(TOP) $(BENCH_OUT)
