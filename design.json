@@ -22,25 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tmu_tb",
-    "files": ["tb/tmu_tb.sv"],
+    "files": [
+      "tb/tmu_ref_pkg.sv",
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=vectors",
+      "+test=ordering",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_edges",
+      "+test=ring",
+      "+test=accumulate"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tmu_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2000 @@
+// Entiat-TMU testbench
+
+`timescale 1ns/1ps
+
+module tmu_tb;
+
+  import tmu_pkg::*;
+  import tmu_ref_pkg::*;
+  import tmu_tb_pkg::*;
+
+  localparam int CTRL = 0;
+  localparam int STATUS = 1;
+  localparam int ICOUNT = 2;
+  localparam int NO_REGISTER = 3;
+  localparam int INSTRUCTION_CYCLES = 16 * 256 / LANES;
+  localparam int RETIRE_LIMIT = INSTRUCTION_CYCLES + 8;
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  real watchdog_us = 30.0;
+  int errors = 0;
+
+  // Tile loops take this variable as their bound, because Verilator unrolls loops with a
+  // constant bound and copies inlined tasks into every caller.
+  int tile_rows = 16;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Start ring_clk 0.714 ns late so that no ring edge or sample point ever meets a core edge
+  // or sample point on the 1 ps grid.
+  initial begin
+    #0.714;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // pins
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic op_valid = 1'b0;
+  logic [31:0] op_data = '0;
+  logic tw_valid = 1'b0;
+  logic [2:0] tw_buf = '0;
+  logic tw_slot = 1'b0;
+  logic [3:0] tw_row = '0;
+  logic [511:0] tw_data = '0;
+  logic cr_req_valid = 1'b0;
+  logic cr_req_bank = 1'b0;
+  logic [3:0] cr_req_row = '0;
+  logic cr_ready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_start = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_ready = 1'b0;
+  wire op_ready;
+  wire tw_ready;
+  wire cr_req_ready;
+  wire cr_valid;
+  wire [511:0] cr_data;
+  wire [16:0] scan_out;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  wire ring_out_start;
+  wire [7:0] ring_out_data;
+
+  tmu dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .op_valid      (op_valid),
+    .op_data       (op_data),
+    .op_ready      (op_ready),
+    .tw_valid      (tw_valid),
+    .tw_buf        (tw_buf),
+    .tw_slot       (tw_slot),
+    .tw_row        (tw_row),
+    .tw_data       (tw_data),
+    .tw_ready      (tw_ready),
+    .cr_req_valid  (cr_req_valid),
+    .cr_req_bank   (cr_req_bank),
+    .cr_req_row    (cr_req_row),
+    .cr_req_ready  (cr_req_ready),
+    .cr_valid      (cr_valid),
+    .cr_data       (cr_data),
+    .cr_ready      (cr_ready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_start (ring_in_start),
+    .ring_in_data  (ring_in_data),
+    .ring_in_ready (ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_start(ring_out_start),
+    .ring_out_data (ring_out_data),
+    .ring_out_ready(ring_out_ready)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s", message);
+    else if (errors == 41)
+      $display("BENCH FAIL further failures not printed");
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Model of the buffers in program order
+
+  tile_t a_mem [2];
+  tile_t b_mem [2][2];
+  tile_t c_mem [2];
+  logic [15:0] a_known [2];
+  logic [15:0] b_known [2][2];
+  logic [15:0] c_known [2];
+
+  // rows and banks that a core reset may leave half written
+  logic [15:0] a_open [2];
+  logic [15:0] b_open [2][2];
+  logic [15:0] c_open [2];
+
+  int unsigned icount_expect = 0;
+  logic [1:0] status_expect = '0;
+  bit status_known = 1'b1;
+  int real_ops = 0;
+  int reserved_ops = 0;
+  int reserved_beats = 0;
+
+  initial begin
+    for (int bank = 0; bank < 2; bank++) begin
+      a_known[bank] = '0;
+      c_known[bank] = '0;
+      a_open[bank] = '0;
+      c_open[bank] = '0;
+      for (int slot = 0; slot < 2; slot++) begin
+        b_known[bank][slot] = '0;
+        b_open[bank][slot] = '0;
+      end
+    end
+  end
+
+  // apply an accepted tile write
+  function automatic void model_tile_write(input logic [2:0] buffer, input logic slot,
+                                           input logic [3:0] row, input logic [511:0] data);
+    case (buffer)
+      3'd0, 3'd1: begin
+        a_mem[buffer[0]][row] = data;
+        a_known[buffer[0]][row] = 1'b1;
+        a_open[buffer[0]][row] = 1'b1;
+      end
+      3'd2, 3'd3: begin
+        b_mem[buffer[0]][slot][row] = data;
+        b_known[buffer[0]][slot][row] = 1'b1;
+        b_open[buffer[0]][slot][row] = 1'b1;
+      end
+      3'd4, 3'd5: begin
+        c_mem[buffer[0]][row] = data;
+        c_known[buffer[0]][row] = 1'b1;
+        c_open[buffer[0]][row] = 1'b1;
+      end
+      default: reserved_beats++;
+    endcase
+  endfunction
+
+  // apply an accepted op
+  function automatic void model_op(input logic [31:0] word);
+    logic a_bank;
+    logic b_bank;
+    logic b_slot;
+    logic c_bank;
+    logic [511:0] columns [16];
+    tile_t result;
+    logic [15:0] known;
+    result_t element_result;
+
+    if (word[1]) begin
+      reserved_ops++;
+      return;
+    end
+    real_ops++;
+    icount_expect++;
+    a_bank = word[2];
+    b_bank = word[3];
+    b_slot = word[4];
+    c_bank = word[5];
+
+    for (int j = 0; j < tile_rows; j++)
+      for (int k = 0; k < 16; k++)
+        columns[j][32*k +: 32] = b_mem[b_bank][b_slot][k][32*j +: 32];
+
+    for (int i = 0; i < tile_rows; i++) begin
+      known[i] = a_known[a_bank][i] && (&b_known[b_bank][b_slot]) &&
+                 (word[6] || c_known[c_bank][i]);
+      for (int j = 0; j < 16; j++) begin
+        element_result = element(word, a_mem[a_bank][i], columns[j], c_mem[c_bank][i][32*j +: 32]);
+        result[i][32*j +: 32] = element_result.word;
+        if (known[i])
+          status_expect = status_expect | {element_result.overflow, element_result.invalid};
+      end
+    end
+    if (known != 16'hFFFF)
+      status_known = 1'b0;
+
+    c_mem[c_bank] = result;
+    c_known[c_bank] = known;
+    c_open[c_bank] = 16'hFFFF;
+  endfunction
+
+  // forget what a core reset may have cut short
+  function automatic void model_core_reset();
+    for (int bank = 0; bank < 2; bank++) begin
+      a_known[bank] = a_known[bank] & ~a_open[bank];
+      c_known[bank] = c_known[bank] & ~c_open[bank];
+      a_open[bank] = '0;
+      c_open[bank] = '0;
+      for (int slot = 0; slot < 2; slot++) begin
+        b_known[bank][slot] = b_known[bank][slot] & ~b_open[bank][slot];
+        b_open[bank][slot] = '0;
+      end
+    end
+    icount_expect = 0;
+    status_expect = '0;
+    status_known = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Core port drivers and monitor
+
+  typedef struct {
+    int id;
+    logic [31:0] word;
+  } op_item_t;
+
+  typedef struct {
+    int id;
+    logic [2:0] buffer;
+    logic slot;
+    logic [3:0] row;
+    logic [511:0] data;
+  } tw_item_t;
+
+  typedef struct {
+    int id;
+    logic bank;
+    logic [3:0] row;
+  } cr_item_t;
+
+  typedef struct {
+    int id;
+    logic bank;
+    logic [3:0] row;
+    logic [511:0] data;
+    bit known;
+  } row_expect_t;
+
+  op_item_t op_queue [$];
+  tw_item_t tw_queue [$];
+  cr_item_t cr_queue [$];
+  row_expect_t row_expect [$];
+  op_item_t op_item;
+  tw_item_t tw_item;
+  cr_item_t cr_item;
+  bit op_busy = 1'b0;
+  bit tw_busy = 1'b0;
+  bit cr_busy = 1'b0;
+  bit op_fired = 1'b0;
+  bit tw_fired = 1'b0;
+  bit cr_fired = 1'b0;
+
+  // throttling, in percent
+  int op_gap = 0;
+  int tw_gap = 0;
+  int cr_gap = 0;
+  int cr_ready_pct = 100;
+
+  int next_id = 1;
+
+  int accept_cycle [int];
+  int row_first_valid [int];
+  int row_done [int];
+  int op_accepts = 0;
+  int tw_accepts = 0;
+  int cr_accepts = 0;
+  int rows_checked = 0;
+  int rows_skipped = 0;
+
+  // core sample index and reset tracking
+  int core_cycle = 0;
+  bit core_pin_1 = 1'b1;
+  bit core_pin_2 = 1'b1;
+  bit core_in_reset = 1'b0;
+  bit core_was_in_reset = 1'b0;
+  bit core_reset_seen = 1'b0;
+  int core_resets = 0;
+  bit cr_holding = 1'b0;
+  logic [511:0] cr_held_data = '0;
+  logic op_ready_seen = 1'b0;
+
+  function automatic int push_op(input logic [31:0] word);
+    op_item_t item;
+    item.id = next_id++;
+    item.word = word;
+    op_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int push_tw(input int buffer, input int slot, input int row,
+                                 input logic [511:0] data);
+    tw_item_t item;
+    item.id = next_id++;
+    item.buffer = 3'(buffer);
+    item.slot = 1'(slot);
+    item.row = 4'(row);
+    item.data = data;
+    tw_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int push_cr(input int bank, input int row);
+    cr_item_t item;
+    item.id = next_id++;
+    item.bank = 1'(bank);
+    item.row = 4'(row);
+    cr_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic void check_row(input row_expect_t expected, input logic [511:0] data);
+    int wrong;
+    if (!expected.known) begin
+      rows_skipped++;
+      return;
+    end
+    rows_checked++;
+    wrong = 0;
+    for (int j = 0; j < tile_rows; j++) begin
+      if (data[32*j +: 32] !== expected.data[32*j +: 32]) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("C%0d[%0d][%0d] read %h, expected %h", expected.bank, expected.row, j,
+                         data[32*j +: 32], expected.data[32*j +: 32]));
+      end
+    end
+  endfunction
+
+  // Drive at the falling edge and sample 1 ps later, when every output has settled for the
+  // next rising edge. Test code pushes work at rising edges, so nothing races.
+  always @(negedge core_clk) begin
+    if (op_fired)
+      op_busy = 1'b0;
+    if (tw_fired)
+      tw_busy = 1'b0;
+    if (cr_fired)
+      cr_busy = 1'b0;
+    op_fired = 1'b0;
+    tw_fired = 1'b0;
+    cr_fired = 1'b0;
+
+    // offer the next transfers
+    if (!op_busy && op_queue.size() != 0 && $urandom_range(99) >= op_gap) begin
+      op_item = op_queue.pop_front();
+      op_busy = 1'b1;
+    end
+    if (!tw_busy && tw_queue.size() != 0 && $urandom_range(99) >= tw_gap) begin
+      tw_item = tw_queue.pop_front();
+      tw_busy = 1'b1;
+    end
+    if (!cr_busy && cr_queue.size() != 0 && $urandom_range(99) >= cr_gap) begin
+      cr_item = cr_queue.pop_front();
+      cr_busy = 1'b1;
+    end
+
+    // drive, with noise on idle buses
+    op_valid = op_busy;
+    op_data = op_busy ? op_item.word : $urandom();
+    tw_valid = tw_busy;
+    tw_buf = tw_busy ? tw_item.buffer : 3'($urandom());
+    tw_slot = tw_busy ? tw_item.slot : 1'($urandom());
+    tw_row = tw_busy ? tw_item.row : 4'($urandom());
+    tw_data = tw_busy ? tw_item.data : {16{$urandom()}};
+    cr_req_valid = cr_busy;
+    cr_req_bank = cr_busy ? cr_item.bank : 1'($urandom());
+    cr_req_row = cr_busy ? cr_item.row : 4'($urandom());
+    cr_ready = $urandom_range(99) < cr_ready_pct;
+    scan_in = 17'($urandom());
+
+    #0.001;
+    core_sample();
+  end
+
+  function automatic void core_sample();
+    core_cycle++;
+
+    // follow the two-flop reset synchronizer
+    core_was_in_reset = core_in_reset;
+    core_in_reset = !core_pin_2;
+    core_pin_2 = core_pin_1;
+    core_pin_1 = core_rst_n;
+    if (core_in_reset && !core_was_in_reset) begin
+      core_reset_seen = 1'b1;
+      core_resets++;
+      row_expect.delete();
+      cr_holding = 1'b0;
+      model_core_reset();
+    end
+    op_ready_seen = op_ready;
+    if (!core_reset_seen)
+      return;
+
+    // check outputs in and right after reset
+    if (core_in_reset || core_was_in_reset) begin
+      check(op_ready === 1'b0, "op_ready high during core reset or the cycle after");
+      check(tw_ready === 1'b0, "tw_ready high during core reset or the cycle after");
+      check(cr_req_ready === 1'b0, "cr_req_ready high during core reset or the cycle after");
+    end else begin
+      check(!$isunknown(op_ready), "op_ready unknown");
+      check(!$isunknown(tw_ready), "tw_ready unknown");
+      check(!$isunknown(cr_req_ready), "cr_req_ready unknown");
+    end
+    if (core_in_reset) begin
+      check(cr_valid === 1'b0, "cr_valid high during core reset");
+      return;
+    end
+    check(!$isunknown(cr_valid), "cr_valid unknown");
+
+    // accept in the order tile write, C read, op
+    if (tw_busy && tw_ready === 1'b1) begin
+      tw_fired = 1'b1;
+      tw_accepts++;
+      accept_cycle[tw_item.id] = core_cycle;
+      model_tile_write(tw_item.buffer, tw_item.slot, tw_item.row, tw_item.data);
+    end
+    if (cr_busy && cr_req_ready === 1'b1) begin
+      row_expect_t expected;
+      cr_fired = 1'b1;
+      cr_accepts++;
+      accept_cycle[cr_item.id] = core_cycle;
+      expected.id = cr_item.id;
+      expected.bank = cr_item.bank;
+      expected.row = cr_item.row;
+      expected.data = c_mem[cr_item.bank][cr_item.row];
+      expected.known = c_known[cr_item.bank][cr_item.row];
+      row_expect.push_back(expected);
+    end
+    if (op_busy && op_ready === 1'b1) begin
+      op_fired = 1'b1;
+      op_accepts++;
+      accept_cycle[op_item.id] = core_cycle;
+      model_op(op_item.word);
+    end
+
+    // check returned rows
+    if (cr_holding)
+      check(cr_valid === 1'b1 && cr_data === cr_held_data,
+            "cr_valid or cr_data changed before the row was taken");
+    if (cr_valid === 1'b1) begin
+      if (row_expect.size() == 0) begin
+        fail("cr_valid with no C read outstanding");
+      end else begin
+        if (!row_first_valid.exists(row_expect[0].id))
+          row_first_valid[row_expect[0].id] = core_cycle;
+        if (cr_ready) begin
+          row_done[row_expect[0].id] = core_cycle;
+          check_row(row_expect[0], cr_data);
+          void'(row_expect.pop_front());
+        end
+      end
+    end
+    cr_holding = cr_valid === 1'b1 && !cr_ready;
+    cr_held_data = cr_data;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring drivers and monitor
+
+  typedef struct {
+    logic start;
+    logic [7:0] data;
+  } ring_byte_t;
+
+  ring_byte_t ring_queue [$];
+  ring_byte_t ring_item;
+  bit ring_busy = 1'b0;
+  bit ring_fired = 1'b0;
+  int ring_gap = 0;
+  int ring_ready_pct = 100;
+  int ring_bytes_in = 0;
+  int ring_in_last_cycle = 0;
+  int ring_out_start_cycle = 0;
+
+  packet_t ring_packets [$];
+  packet_t ring_partial;
+  int ring_partial_count = 0;
+
+  int ring_cycle = 0;
+  bit ring_pin_1 = 1'b1;
+  bit ring_pin_2 = 1'b1;
+  bit ring_in_reset = 1'b0;
+  bit ring_was_in_reset = 1'b0;
+  bit ring_reset_seen = 1'b0;
+  bit ring_holding = 1'b0;
+  logic [8:0] ring_held = '0;
+  logic ring_in_ready_seen = 1'b0;
+
+  function automatic void push_packet(input packet_t packet);
+    ring_byte_t item;
+    for (int i = 0; i < 6; i++) begin
+      item.start = (i == 0);
+      item.data = packet[i];
+      ring_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void push_ring_byte(input logic start, input logic [7:0] data);
+    ring_byte_t item;
+    item.start = start;
+    item.data = data;
+    ring_queue.push_back(item);
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (ring_fired)
+      ring_busy = 1'b0;
+    ring_fired = 1'b0;
+    if (!ring_busy && ring_queue.size() != 0 && $urandom_range(99) >= ring_gap) begin
+      ring_item = ring_queue.pop_front();
+      ring_busy = 1'b1;
+    end
+    ring_in_valid = ring_busy;
+    ring_in_start = ring_busy ? ring_item.start : 1'($urandom());
+    ring_in_data = ring_busy ? ring_item.data : 8'($urandom());
+    ring_out_ready = $urandom_range(99) < ring_ready_pct;
+
+    #0.001;
+    ring_sample();
+  end
+
+  function automatic void ring_sample();
+    ring_cycle++;
+    ring_was_in_reset = ring_in_reset;
+    ring_in_reset = !ring_pin_2;
+    ring_pin_2 = ring_pin_1;
+    ring_pin_1 = ring_rst_n;
+    if (ring_in_reset && !ring_was_in_reset) begin
+      ring_reset_seen = 1'b1;
+      ring_partial_count = 0;
+      ring_holding = 1'b0;
+    end
+    ring_in_ready_seen = ring_in_ready;
+    if (!ring_reset_seen)
+      return;
+
+    if (ring_in_reset || ring_was_in_reset)
+      check(ring_in_ready === 1'b0, "ring_in_ready high during ring reset or the cycle after");
+    else
+      check(!$isunknown(ring_in_ready), "ring_in_ready unknown");
+    if (ring_in_reset) begin
+      check(ring_out_valid === 1'b0, "ring_out_valid high during ring reset");
+      return;
+    end
+    check(!$isunknown(ring_out_valid), "ring_out_valid unknown");
+
+    // take a byte from the bench
+    if (ring_busy && ring_in_ready === 1'b1) begin
+      ring_fired = 1'b1;
+      ring_bytes_in++;
+      ring_in_last_cycle = ring_cycle;
+    end
+
+    // collect packets from the node
+    if (ring_holding)
+      check(ring_out_valid === 1'b1 && {ring_out_start, ring_out_data} === ring_held,
+            "ring_out_valid or its byte changed before it was taken");
+    if (ring_out_valid === 1'b1 && ring_out_ready) begin
+      if (ring_out_start === 1'b1) begin
+        ring_out_start_cycle = ring_cycle;
+        if (ring_partial_count != 0)
+          fail($sformatf("ring packet cut after %0d bytes", ring_partial_count));
+        ring_partial_count = 0;
+      end else if (ring_partial_count == 0) begin
+        fail("ring byte without start outside a packet");
+      end
+      if (ring_out_start === 1'b1 || ring_partial_count != 0) begin
+        ring_partial[ring_partial_count] = ring_out_data;
+        ring_partial_count++;
+        if (ring_partial_count == 6) begin
+          ring_packets.push_back(ring_partial);
+          ring_partial_count = 0;
+        end
+      end
+    end
+    ring_holding = ring_out_valid === 1'b1 && !ring_out_ready;
+    ring_held = {ring_out_start, ring_out_data};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Waiting
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic ring_wait(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_accepted(input int id, input string what, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!accept_cycle.exists(id) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!accept_cycle.exists(id))
+      fail($sformatf("%s not accepted in %0d cycles", what, limit));
+  endtask
+
+  // wait until every queued core transfer is accepted
+  task automatic wait_ports(input int limit = 30000);
+    int waited;
+    waited = 0;
+    while ((op_queue.size() != 0 || tw_queue.size() != 0 || cr_queue.size() != 0 ||
+            op_busy || tw_busy || cr_busy) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("core transfers still waiting after %0d cycles (op %0d, tw %0d, cr %0d)",
+                     limit, op_queue.size() + op_busy, tw_queue.size() + tw_busy,
+                     cr_queue.size() + cr_busy));
+  endtask
+
+  // wait until every accepted C read has returned its row
+  task automatic wait_rows(input int limit = 30000);
+    int waited;
+    wait_ports(limit);
+    waited = 0;
+    while (row_expect.size() != 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (row_expect.size() != 0)
+      fail($sformatf("%0d C rows not returned after %0d cycles", row_expect.size(), limit));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring accesses
+
+  task automatic receive_packet(output packet_t packet, input string what,
+                                input int limit = 4000);
+    int waited;
+    waited = 0;
+    while (ring_packets.size() == 0 && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_packets.size() == 0) begin
+      fail($sformatf("no ring packet for %s after %0d ring cycles", what, limit));
+      packet = '0;
+    end else begin
+      packet = ring_packets.pop_front();
+    end
+  endtask
+
+  // check a reply against its request and return done and data
+  function automatic void check_reply(input packet_t request, input packet_t reply,
+                                      output bit done, output logic [31:0] data);
+    string what;
+    what = $sformatf("%s of register %0d", request[1][7] ? "write" : "read", request[1][1:0]);
+    done = reply[1][6];
+    data = {reply[5], reply[4], reply[3], reply[2]};
+    check(reply[0] === 8'hFF, $sformatf("%s: reply hop %h, expected ff", what, reply[0]));
+    check(reply[1][7] === request[1][7] && reply[1][5:0] === request[1][5:0],
+          $sformatf("%s: reply command %h from request %h", what, reply[1], request[1]));
+    if (request[1][7])
+      check(data === {request[5], request[4], request[3], request[2]},
+            $sformatf("%s: reply data %h changed from %h", what, data,
+                      {request[5], request[4], request[3], request[2]}));
+    else if (!done)
+      check(data === 32'd0, $sformatf("%s not done but read data %h", what, data));
+  endfunction
+
+  // Make every register access from one process, so that its code exists once.
+  typedef struct {
+    int id;
+    packet_t request;
+    int expect_done;
+    bit check_value;
+    logic [31:0] expected;
+    string what;
+  } access_t;
+
+  access_t access_queue [$];
+  bit access_finished [int];
+  bit access_done [int];
+  logic [31:0] access_value [int];
+
+  initial begin
+    access_t access;
+    packet_t reply;
+    bit done;
+    logic [31:0] value;
+    forever begin
+      @(posedge ring_clk);
+      if (access_queue.size() != 0) begin
+        access = access_queue.pop_front();
+        push_packet(access.request);
+        receive_packet(reply, access.what);
+        check_reply(access.request, reply, done, value);
+        if (access.expect_done >= 0)
+          check(done == access.expect_done, $sformatf("%s: done %0d, expected %0d", access.what,
+                                                      done, access.expect_done));
+        if (access.check_value)
+          check(value === access.expected, $sformatf("%s: read %h, expected %h", access.what,
+                                                     value, access.expected));
+        access_done[access.id] = done;
+        access_value[access.id] = value;
+        access_finished[access.id] = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_access(input bit write, input int address, input logic [31:0] data,
+                             output bit done, output logic [31:0] value,
+                             input logic [3:0] kept = 4'b0000, input bit done_in = 1'b0,
+                             input int expect_done = -1, input bit check_value = 1'b0,
+                             input logic [31:0] expected = '0, input string what = "");
+    access_t access;
+    access.id = next_id++;
+    access.request = access_packet(write, address, data, kept, done_in);
+    access.expect_done = expect_done;
+    access.check_value = check_value;
+    access.expected = expected;
+    access.what = (what == "") ? $sformatf("%s of register %0d", write ? "write" : "read", address)
+                               : what;
+    access_queue.push_back(access);
+    while (!access_finished.exists(access.id))
+      @(posedge ring_clk);
+    done = access_done[access.id];
+    value = access_value[access.id];
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] value);
+    bit done;
+    ring_access(1'b0, address, $urandom(), done, value, 4'($urandom()), 1'($urandom()), 1);
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] value);
+    bit done;
+    logic [31:0] echo;
+    ring_access(1'b1, address, value, done, echo, 4'($urandom()), 1'($urandom()), 1);
+    if (address == ICOUNT)
+      icount_expect = value;
+    if (address == STATUS)
+      status_expect = status_expect & ~value[1:0];
+  endtask
+
+  task automatic expect_reg(input int address, input logic [31:0] expected, input string what);
+    bit done;
+    logic [31:0] value;
+    ring_access(1'b0, address, $urandom(), done, value, 4'($urandom()), 1'($urandom()), 1, 1'b1,
+                expected, what);
+  endtask
+
+  // wait for every op to retire, then check ICOUNT and STATUS
+  task automatic settle(input string what);
+    wait_ports();
+    void'(push_cr(0, 0));
+    void'(push_cr(1, 0));
+    wait_rows();
+    expect_reg(ICOUNT, icount_expect, $sformatf("%s, ICOUNT", what));
+    if (status_known)
+      expect_reg(STATUS, {30'd0, status_expect}, $sformatf("%s, STATUS", what));
+    core_wait(64);
+    for (int bank = 0; bank < 2; bank++) begin
+      a_open[bank] = '0;
+      c_open[bank] = '0;
+      b_open[bank][0] = '0;
+      b_open[bank][1] = '0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Tile transfers
+
+  // queue the 16 rows of a tile, any slot for A and C
+  function automatic void push_tile(input int buffer, input int slot, input tile_t tile);
+    for (int row = 0; row < tile_rows; row++)
+      void'(push_tw(buffer, (slot < 0) ? $urandom_range(1) : slot, row, tile[row]));
+  endfunction
+
+  function automatic void push_reads(input int bank);
+    for (int row = 0; row < tile_rows; row++)
+      void'(push_cr(bank, row));
+  endfunction
+
+  // wait until the other core ports have taken what they hold, so that the next transfers
+  // follow them in program order
+  task automatic drain_others(input int port);
+    int waited;
+    waited = 0;
+    while (waited < 30000 &&
+           ((port != 0 && (op_queue.size() != 0 || op_busy)) ||
+            (port != 1 && (tw_queue.size() != 0 || tw_busy)) ||
+            (port != 2 && (cr_queue.size() != 0 || cr_busy)))) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 30000)
+      fail("core ports did not drain");
+  endtask
+
+  task automatic load_a(input int bank, input tile_t tile);
+    drain_others(1);
+    push_tile(bank, -1, tile);
+  endtask
+
+  task automatic load_b(input int bank, input int slot, input tile_t tile);
+    drain_others(1);
+    push_tile(2 + bank, slot, tile);
+  endtask
+
+  task automatic load_c(input int bank, input tile_t tile);
+    drain_others(1);
+    push_tile(4 + bank, -1, tile);
+  endtask
+
+  task automatic read_c(input int bank);
+    drain_others(2);
+    push_reads(bank);
+  endtask
+
+  task automatic send_op(input logic [31:0] word);
+    drain_others(0);
+    void'(push_op(word));
+  endtask
+
+  task automatic load_everything(input int style);
+    for (int bank = 0; bank < 2; bank++) begin
+      load_a(bank, random_pairs(style));
+      load_b(bank, 0, random_pairs(style));
+      load_b(bank, 1, random_pairs(style));
+      load_c(bank, random_c(style));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_wait(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_wait(4);
+    ring_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    localparam int OPS = 8;
+    int marker [OPS];
+    int op_id;
+    int bank;
+    int interval;
+    int longest;
+
+    $display("workload: %0d back-to-back ops on ping-pong tiles, %0d lanes", OPS, LANES);
+    cr_ready_pct = 100;
+
+    $display("loading A0, B0 slot 0 and C0");
+    load_a(0, random_pairs(0));
+    load_b(0, 0, random_pairs(0));
+    load_c(0, random_c(0));
+    wait_ports();
+    op_id = push_op(op_word(0, 0, 0, 0, 0, 1'b0));
+    wait_accepted(op_id, "op 0");
+
+    for (int n = 1; n < OPS; n++) begin
+      bank = n % 2;
+      $display("op %0d: reading out C%0d, loading A%0d, B%0d and C%0d", n, bank, bank, bank, bank);
+
+      // read out the results of op n-2, whose row 0 was its marker
+      if (n >= 2)
+        for (int row = 1; row < tile_rows; row++)
+          void'(push_cr(bank, row));
+      push_tile(2 + bank, 0, random_pairs(0));
+      push_tile(bank, -1, random_pairs(0));
+
+      // load C only after the read-out is accepted
+      while (cr_queue.size() != 0 || cr_busy)
+        @(posedge core_clk);
+      push_tile(4 + bank, -1, random_c(0));
+      wait_ports();
+      op_id = push_op(op_word(n % 2, bank, bank, 0, bank, 1'b0));
+      wait_accepted(op_id, $sformatf("op %0d", n));
+      marker[n - 1] = push_cr(1 - bank, 0);
+    end
+
+    // read out the last two ops
+    bank = OPS % 2;
+    for (int row = 1; row < tile_rows; row++)
+      void'(push_cr(bank, row));
+    marker[OPS - 1] = push_cr(1 - bank, 0);
+    for (int row = 1; row < tile_rows; row++)
+      void'(push_cr(1 - bank, row));
+    $display("checking the last two C tiles");
+    wait_rows();
+
+    // find the longest steady retire interval
+    longest = 0;
+    for (int n = 1; n < OPS; n++) begin
+      if (!row_first_valid.exists(marker[n]) || !row_first_valid.exists(marker[n - 1])) begin
+        fail($sformatf("marker row of op %0d not seen", n));
+        continue;
+      end
+      interval = row_first_valid[marker[n]] - row_first_valid[marker[n - 1]];
+      $display("retire of op %0d after op %0d: %0d cycles", n, n - 1, interval);
+      if (n >= 2 && interval > longest)
+        longest = interval;
+    end
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE retire_interval %0d", longest);
+    check(longest <= RETIRE_LIMIT, $sformatf("retire interval %0d over %0d cycles", longest,
+                                              RETIRE_LIMIT));
+    settle("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Random programs
+
+  task automatic random_program(input int steps, input bit throttle);
+    int pick;
+    int id;
+    logic [31:0] word;
+
+    for (int step = 0; step < steps; step++) begin
+      if (throttle) begin
+        op_gap = $urandom_range(50);
+        tw_gap = $urandom_range(50);
+        cr_gap = $urandom_range(50);
+        cr_ready_pct = $urandom_range(100, 30);
+        ring_gap = $urandom_range(50);
+        ring_ready_pct = $urandom_range(100, 30);
+      end
+      pick = $urandom_range(99);
+      if (pick < 30) begin
+        word = {25'($urandom()), 7'($urandom())};
+        if ($urandom_range(99) >= 8)
+          word[1] = 1'b0;
+        if ($urandom_range(99) >= 25)
+          word[6] = 1'b0;
+        id = push_op(word);
+        if ($urandom_range(1) == 1)
+          wait_accepted(id, op_name(word));
+      end else if (pick < 65) begin
+        int buffer;
+        int slot;
+        int style;
+        tile_t tile;
+        buffer = ($urandom_range(99) < 4) ? $urandom_range(7, 6) : $urandom_range(5);
+        slot = $urandom_range(1);
+        style = ($urandom_range(99) < 15) ? 3 : $urandom_range(2);
+        tile = (buffer >= 4) ? random_c(style) : random_pairs(style);
+        if ($urandom_range(99) < 60) begin
+          for (int row = 0; row < tile_rows; row++)
+            id = push_tw(buffer, slot, row, tile[row]);
+        end else begin
+          repeat ($urandom_range(4, 1))
+            id = push_tw(buffer, slot, $urandom_range(15), tile[$urandom_range(15)]);
+        end
+        if ($urandom_range(1) == 1)
+          wait_accepted(id, "tile write");
+      end else begin
+        int bank;
+        bank = $urandom_range(1);
+        if ($urandom_range(99) < 40)
+          for (int row = 0; row < tile_rows; row++)
+            id = push_cr(bank, row);
+        else
+          repeat ($urandom_range(5, 1))
+            id = push_cr(bank, $urandom_range(15));
+        if ($urandom_range(1) == 1)
+          wait_accepted(id, "C read");
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int ops_before;
+    $display("random: seed %0d", seed);
+    $display("loading every tile");
+    load_everything(0);
+    settle("random load");
+    ops_before = real_ops;
+    $display("running a random program");
+    random_program(60, 1'b1);
+    $display("reading out C0 and C1");
+    read_c(0);
+    read_c(1);
+    wait_rows();
+    op_gap = 0;
+    tw_gap = 0;
+    cr_gap = 0;
+    cr_ready_pct = 100;
+    ring_gap = 0;
+    ring_ready_pct = 100;
+    settle("random program");
+    $display("random: %0d real ops, %0d reserved ops, %0d reserved tile writes",
+             real_ops - ops_before, reserved_ops, reserved_beats);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Accumulation into the C bank of the op before
+
+  task automatic test_accumulate();
+    int id;
+    $display("accumulate: back-to-back ops into C0, A and B ping-ponged");
+    load_everything(1);
+    settle("accumulate load");
+    for (int n = 0; n < 6; n++) begin
+      id = push_op(op_word(n % 2, n % 2, n % 2, n / 2 % 2, 0, n == 3));
+      wait_accepted(id, $sformatf("op %0d", n));
+      if (n == 2) begin
+        $display("reading C0 between two ops that accumulate into it");
+        void'(push_cr(0, 5));
+        void'(push_cr(0, 11));
+      end
+      load_a(n % 2, random_pairs(1));
+      load_b(n % 2, n / 2 % 2, random_pairs(1));
+    end
+    $display("checking C0");
+    read_c(0);
+    wait_rows();
+    settle("accumulate");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Model vectors
+
+  logic [31:0] vector [0:1025];
+
+  task automatic test_vectors();
+    string names [$];
+    int agreed;
+    logic [31:0] word;
+    logic [511:0] a_row;
+    logic [511:0] b_column;
+    logic [1:0] flags;
+    result_t element_result;
+    tile_t a_tile;
+    tile_t b_tile;
+    tile_t c_tile;
+
+    names = '{"special_real", "special_imag", "rounding_real", "rounding_imag", "range_real",
+              "exact_zero_real", "zero_start_real", "zero_start_imag", "random_real_0",
+              "random_real_1", "random_real_2", "random_imag_0", "random_imag_1",
+              "random_imag_2", "opcode_real", "opcode_imag", "invalid_inf_zero",
+              "invalid_inf_inf", "invalid_c_inf", "invalid_c_snan", "invalid_snan_b",
+              "quiet_nan_real", "reserved_op2", "reserved_op3"};
+    agreed = 0;
+
+    // check the bench reference on every vector first
+    foreach (names[n]) begin
+      vector[768] = 32'hFFFF_FFFF;
+      vector[1025] = 32'hFFFF_FFFF;
+      $readmemh({"tests/cases/", names[n], ".hex"}, vector);
+      if (vector[768][31:7] != 25'd0 || vector[1025][31:2] != 30'd0) begin
+        fail($sformatf("tests/cases/%s.hex missing or malformed", names[n]));
+        continue;
+      end
+      word = vector[768];
+      flags = '0;
+      for (int i = 0; i < tile_rows; i++) begin
+        for (int j = 0; j < 16; j++) begin
+          for (int k = 0; k < 16; k++) begin
+            a_row[32*k +: 32] = vector[i*16 + k];
+            b_column[32*k +: 32] = vector[256 + k*16 + j];
+          end
+          if (word[1]) begin
+            element_result = '0;
+            element_result.word = vector[512 + i*16 + j];
+          end else begin
+            element_result = element(word, a_row, b_column, vector[512 + i*16 + j]);
+          end
+          flags = flags | {element_result.overflow, element_result.invalid};
+          if (element_result.word !== vector[769 + i*16 + j]) begin
+            fail($sformatf("reference disagrees with %s at C[%0d][%0d]: %h, model %h",
+                           names[n], i, j, element_result.word, vector[769 + i*16 + j]));
+            continue;
+          end
+        end
+      end
+      check(flags === vector[1025][1:0], $sformatf("reference flags %b disagree with %s (%b)",
+                                                    flags, names[n], vector[1025][1:0]));
+      agreed++;
+    end
+    $display("reference agrees with %0d of %0d model vectors", agreed, names.size());
+
+    // run every vector through the block
+    foreach (names[n]) begin
+      vector[768] = 32'hFFFF_FFFF;
+      vector[1025] = 32'hFFFF_FFFF;
+      $readmemh({"tests/cases/", names[n], ".hex"}, vector);
+      word = vector[768];
+      for (int i = 0; i < tile_rows; i++) begin
+        for (int j = 0; j < 16; j++) begin
+          a_tile[i][32*j +: 32] = vector[i*16 + j];
+          b_tile[i][32*j +: 32] = vector[256 + i*16 + j];
+          c_tile[i][32*j +: 32] = vector[512 + i*16 + j];
+        end
+      end
+      $display("vector %s: %s", names[n], op_name(word));
+      reg_write(STATUS, 32'h3);
+      load_a(word[2], a_tile);
+      load_b(word[3], word[4], b_tile);
+      load_c(word[5], c_tile);
+      send_op(word);
+      read_c(word[5]);
+      wait_rows();
+      for (int i = 0; i < tile_rows; i++) begin
+        for (int j = 0; j < 16; j++) begin
+          if (c_mem[word[5]][i][32*j +: 32] !== vector[769 + i*16 + j])
+            fail($sformatf("%s: bench model C[%0d][%0d] %h, vector %h", names[n], i, j,
+                           c_mem[word[5]][i][32*j +: 32], vector[769 + i*16 + j]));
+        end
+      end
+      expect_reg(STATUS, vector[1025], $sformatf("%s STATUS", names[n]));
+      expect_reg(ICOUNT, icount_expect, $sformatf("%s ICOUNT", names[n]));
+    end
+
+    // raise invalid from one column at a time, so that every lane meets a source
+    a_tile = random_pairs(0);
+    a_tile[0][32*3 +: 32] = 32'h0;
+    load_a(0, a_tile);
+    for (int source = 0; source < 32; source++) begin
+      int column;
+      logic [31:0] poison;
+      column = source % 16;
+      b_tile = random_pairs(0);
+      poison = b_tile[3][32*column +: 32];
+      if (source < 16 && column % 2 == 0)
+        poison[15:0] = 16'h7D00;
+      else if (source < 16)
+        poison[31:16] = 16'hFC01;
+      else if (column % 2 == 0)
+        poison[15:0] = 16'h7C00;
+      else
+        poison[31:16] = 16'hFC00;
+      b_tile[3][32*column +: 32] = poison;
+      $display("invalid source in column %0d: B pair %h", column, poison);
+      reg_write(STATUS, 32'h3);
+      load_b(source % 2, 0, b_tile);
+      send_op(op_word(source / 2 % 2, 0, source % 2, 0, 1, 1'b1));
+      read_c(1);
+      wait_rows();
+      check(status_expect == 2'b01, "bench model missed an invalid source");
+      expect_reg(STATUS, 32'h1, $sformatf("STATUS with an invalid source in column %0d", column));
+    end
+
+    // check that exact zero sums keep C
+    $display("exact zero sums against C = 0d800000 and 1f800001");
+    load_a(1, filled(32'h3C00_3C00));
+    load_b(0, 1, filled(32'h3C00_3C00));
+    c_tile = filled(32'h0D80_0000);
+    for (int i = 0; i < tile_rows; i++)
+      for (int j = 0; j < 16; j += 2)
+        c_tile[i][32*j +: 32] = 32'h1F80_0001;
+    load_c(0, c_tile);
+    send_op(op_word(0, 1, 0, 1, 0, 1'b0));
+    read_c(0);
+    wait_rows();
+    check(c_mem[0] === c_tile, "bench model does not keep C on an exact zero sum");
+    settle("vectors");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ordering and back-pressure
+
+  task automatic test_ordering();
+    int read_id [4];
+    int write_id [4];
+    int op_id [3];
+    int accepted;
+    int icount_before;
+    logic [31:0] value;
+    tile_t tile;
+
+    $display("ordering: loading every tile");
+    load_everything(0);
+    settle("ordering load");
+
+    // read and then write one C row while cr_ready holds the reads
+    $display("ordering: C reads of C0 rows 1 and 2 held by cr_ready, then writes of both rows");
+    cr_ready_pct = 0;
+    read_id[0] = push_cr(0, 1);
+    read_id[1] = push_cr(0, 2);
+    read_id[2] = push_cr(0, 3);
+    core_wait(40);
+    check(accept_cycle.exists(read_id[0]) && accept_cycle.exists(read_id[1]),
+          "C read staging did not take a request and a row");
+    check(!accept_cycle.exists(read_id[2]),
+          "C read staging took more than a request and a row with cr_ready low");
+    tile = random_c(0);
+    write_id[0] = push_tw(4, 0, 1, tile[1]);
+    write_id[1] = push_tw(4, 1, 2, tile[2]);
+    wait_accepted(write_id[1], "tile writes behind held C reads");
+    core_wait(40);
+    check(!row_done.exists(read_id[0]), "row taken while cr_ready low");
+    cr_ready_pct = 100;
+    wait_rows();
+    $display("ordering: reading C0 rows 1 and 2 again, expecting the new rows");
+    void'(push_cr(0, 1));
+    void'(push_cr(0, 2));
+    wait_rows();
+
+    // write and then read one C row
+    $display("ordering: tile write then C read of C1 row 4, and both at one edge on row 5");
+    tile = random_c(0);
+    write_id[0] = push_tw(5, 0, 4, tile[4]);
+    wait_accepted(write_id[0], "tile write of C1 row 4");
+    void'(push_cr(1, 4));
+    wait_rows();
+    core_wait(20);
+    write_id[1] = push_tw(5, 0, 5, tile[5]);
+    read_id[0] = push_cr(1, 5);
+    wait_rows();
+    check(accept_cycle[write_id[1]] == accept_cycle[read_id[0]],
+          "tile write and C read of C1 row 5 not accepted at one edge");
+
+    // accept a tile write and an op at one edge
+    for (int kind = 0; kind < 3; kind++) begin
+      settle("before a same-edge tile write and op");
+      @(posedge core_clk);
+      case (kind)
+        0: begin
+          $display("ordering: tile write of A1 row 7 and an op on A1 at one edge");
+          tile = random_pairs(0);
+          write_id[kind] = push_tw(1, 0, 7, tile[7]);
+          op_id[kind] = push_op(op_word(1, 1, 0, 0, 1, 1'b0));
+        end
+        1: begin
+          $display("ordering: tile write of B0 slot 1 row 9 and an op on B0 slot 1 at one edge");
+          tile = random_pairs(0);
+          write_id[kind] = push_tw(2, 1, 9, tile[9]);
+          op_id[kind] = push_op(op_word(0, 0, 0, 1, 0, 1'b0));
+        end
+        default: begin
+          $display("ordering: tile write of C0 row 3 and an op on C0 at one edge");
+          tile = random_c(0);
+          write_id[kind] = push_tw(4, 0, 3, tile[3]);
+          op_id[kind] = push_op(op_word(0, 1, 1, 0, 0, 1'b0));
+        end
+      endcase
+      wait_accepted(op_id[kind], "op beside a tile write");
+      check(accept_cycle[write_id[kind]] == accept_cycle[op_id[kind]],
+            "tile write and op not accepted at one edge");
+      read_c(kind == 0 ? 1 : 0);
+      wait_rows();
+    end
+
+    // accept a C read and an op at one edge
+    settle("before a same-edge C read and op");
+    $display("ordering: C read of C1 row 6 and an op writing C1 at one edge");
+    @(posedge core_clk);
+    read_id[0] = push_cr(1, 6);
+    op_id[0] = push_op(op_word(1, 0, 1, 1, 1, 1'b0));
+    wait_rows();
+    check(accept_cycle[read_id[0]] == accept_cycle[op_id[0]],
+          "C read and op not accepted at one edge");
+    read_c(1);
+    wait_rows();
+    settle("same-edge checks");
+
+    // fill the op queue with enable cleared, then write held buffers
+    $display("ordering: CTRL.enable cleared, three ops offered");
+    reg_write(CTRL, 32'h2);
+    icount_before = icount_expect;
+    op_id[0] = push_op(op_word(0, 0, 1, 0, 0, 1'b0));
+    op_id[1] = push_op(op_word(1, 1, 0, 1, 1, 1'b0));
+    op_id[2] = push_op(op_word(0, 0, 0, 0, 1, 1'b0));
+    core_wait(60);
+    check(accept_cycle.exists(op_id[0]) && accept_cycle.exists(op_id[1]),
+          "op queue did not take two ops");
+    check(!accept_cycle.exists(op_id[2]), "op queue took a third op");
+    check(op_ready_seen === 1'b0, "op_ready high with two ops queued");
+    $display("ordering: tile writes to A0 and B1 slot 1 while queued ops hold them");
+    tile = random_pairs(0);
+    accepted = tw_accepts;
+    write_id[0] = push_tw(0, 0, 0, tile[0]);
+    write_id[1] = push_tw(3, 1, 1, tile[1]);
+    write_id[2] = push_tw(3, 1, 2, tile[2]);
+    write_id[3] = push_tw(0, 0, 3, tile[3]);
+    read_id[0] = push_cr(0, 5);
+    core_wait(300);
+    check(tw_accepts - accepted == 2,
+          $sformatf("tile write staging took %0d beats for held buffers, expected 2",
+                    tw_accepts - accepted));
+    check(!row_first_valid.exists(read_id[0]), "C read of a held C bank returned");
+    expect_reg(ICOUNT, icount_before, "ICOUNT with enable cleared");
+    $display("ordering: setting CTRL.enable, queued ops issue");
+    reg_write(CTRL, 32'h3);
+    wait_rows();
+    settle("enable cleared and set");
+
+    // hold the B buffer as a whole
+    $display("ordering: tile write to the other slot of a held B buffer waits, later beats too");
+    reg_write(CTRL, 32'h2);
+    op_id[0] = push_op(op_word(0, 0, 1, 0, 0, 1'b0));
+    op_id[1] = push_op(op_word(1, 0, 1, 0, 0, 1'b1));
+    wait_accepted(op_id[1], "ops holding A0, B1 and C0");
+    $display("ordering: transfers to buffers that no queued op names go through");
+    tile = random_pairs(0);
+    accepted = tw_accepts;
+    for (int row = 0; row < 3; row++) begin
+      void'(push_tw(1, row % 2, row, tile[row]));
+      void'(push_tw(2, row % 2, row + 8, tile[row + 4]));
+      void'(push_tw(5, row % 2, row + 4, tile[row + 8]));
+    end
+    read_id[0] = push_cr(1, 5);
+    core_wait(400);
+    check(tw_accepts - accepted == 9,
+          $sformatf("tile write port took %0d of 9 beats to free buffers", tw_accepts - accepted));
+    check(row_done.exists(read_id[0]), "C read of a free C bank did not return");
+    tile = random_pairs(0);
+    accepted = tw_accepts;
+    write_id[0] = push_tw(3, 1, 4, tile[4]);
+    write_id[1] = push_tw(1, 0, 2, tile[2]);
+    write_id[2] = push_tw(1, 1, 3, tile[3]);
+    core_wait(100);
+    check(tw_accepts - accepted == 2,
+          $sformatf("tile write staging took %0d beats behind a held B slot, expected 2",
+                    tw_accepts - accepted));
+    reg_write(CTRL, 32'h3);
+    settle("B buffer held as a whole");
+
+    // hold a reserved op at the head
+    $display("ordering: reserved op at the head waits while enable is cleared");
+    reg_write(CTRL, 32'h0);
+    op_id[0] = push_op({25'($urandom()), 7'b0000010});
+    op_id[1] = push_op(op_word(1, 0, 0, 0, 1, 1'b1));
+    op_id[2] = push_op(op_word(0, 1, 0, 1, 0, 1'b0));
+    core_wait(60);
+    check(!accept_cycle.exists(op_id[2]), "reserved op left the head with enable cleared");
+    reg_write(CTRL, 32'h3);
+    read_c(0);
+    read_c(1);
+    settle("reserved op at the head");
+
+    // let an issued op retire with enable cleared
+    $display("ordering: op issued before enable is cleared runs to retire");
+    op_id[0] = push_op(op_word(1, 1, 1, 0, 0, 1'b0));
+    wait_accepted(op_id[0], "op before enable cleared");
+    core_wait(20);
+    reg_write(CTRL, 32'h0);
+    op_id[1] = push_op(op_word(0, 0, 0, 1, 1, 1'b0));
+    read_id[0] = push_cr(0, 0);
+    wait_accepted(read_id[0], "C read behind the issued op");
+    icount_before = icount_expect - 1;
+    core_wait(3 * INSTRUCTION_CYCLES);
+    check(row_done.exists(read_id[0]), "issued op did not retire with enable cleared");
+    expect_reg(ICOUNT, icount_before, "ICOUNT with one op queued and enable cleared");
+    reg_write(CTRL, 32'h3);
+    settle("issued op with enable cleared");
+
+    // send reserved opcodes and buffers
+    $display("ordering: reserved opcodes 2 and 3 and tile writes to buffers 6 and 7");
+    load_a(1, filled(32'h7D00_7C01));
+    settle("sNaN tile");
+    icount_before = icount_expect;
+    void'(push_op({25'($urandom()), 7'b0101110}));
+    void'(push_op({25'($urandom()), 7'b1111111}));
+    tile = random_c(2);
+    void'(push_tw(6, 0, 3, tile[0]));
+    void'(push_tw(7, 1, 12, tile[1]));
+    settle("reserved encodings");
+    check(icount_expect == icount_before, "bench model counted a reserved op");
+    read_c(0);
+    read_c(1);
+    wait_rows();
+    load_a(1, random_pairs(0));
+    send_op(op_word(0, 0, 0, 0, 0, 1'b0));
+    send_op(op_word(1, 1, 1, 1, 1, 1'b0));
+    read_c(0);
+    read_c(1);
+    settle("after reserved encodings");
+
+    // throttle every port at random
+    $display("ordering: random valid and ready throttling on every port");
+    fork
+      random_program(40, 1'b1);
+      begin
+        for (int n = 0; n < 6; n++) begin
+          reg_read(CTRL, value);
+          check(value === 32'h3, "CTRL changed under traffic");
+        end
+      end
+    join
+    read_c(0);
+    read_c(1);
+    wait_rows();
+    op_gap = 0;
+    tw_gap = 0;
+    cr_gap = 0;
+    cr_ready_pct = 100;
+    ring_gap = 0;
+    ring_ready_pct = 100;
+    settle("throttled traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Core reset alone
+
+  task automatic test_core_reset();
+    int done_count;
+    int not_done_count;
+    int bytes_before;
+    bit done;
+    logic [31:0] value;
+    packet_t request;
+    packet_t reply;
+
+    $display("core reset: loading every tile");
+    load_everything(0);
+    settle("core reset load");
+
+    // start traffic, then clear enable with gating on
+    $display("core reset: ops in flight, CTRL = 2, then core reset");
+    void'(push_op(op_word(0, 0, 0, 0, 0, 1'b0)));
+    core_wait(20);
+    reg_write(CTRL, 32'h2);
+    expect_reg(CTRL, 32'h2, "CTRL before core reset");
+    void'(push_op(op_word(1, 1, 1, 1, 1, 1'b0)));
+    void'(push_op(op_word(0, 1, 0, 1, 1, 1'b0)));
+    void'(push_op(op_word(1, 0, 1, 0, 0, 1'b0)));
+    push_tile(1, -1, random_pairs(0));
+    push_tile(4, -1, random_c(0));
+    push_reads(1);
+    core_wait(100);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ring_wait(2);
+
+    // forward and answer on the ring during the reset
+    $display("core reset: a forwarded packet and a register access during the reset");
+    request = {8'h5A, 8'hC3, 8'h3C, 8'hA5, 8'hC0, 8'h01};
+    push_packet(request);
+    receive_packet(reply, "forwarded packet during core reset");
+    check(reply === {request[5:1], 8'h00}, $sformatf("forwarded %h as %h", request, reply));
+    ring_access(1'b0, CTRL, 32'h1234_5678, done, value, 4'b1010, 1'b1);
+    check(!done, "read of CTRL during core reset done");
+    ring_access(1'b1, ICOUNT, 32'h0BAD_0BAD, done, value, 4'b0101, 1'b1);
+    check(!done, "write of ICOUNT during core reset done");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_wait(4);
+
+    // check the registers and issue after the reset
+    $display("core reset: registers at reset values, op port takes work again");
+    wait_ports();
+    expect_reg(CTRL, 32'h3, "CTRL after core reset");
+    expect_reg(STATUS, 32'h0, "STATUS after core reset");
+    load_everything(0);
+    send_op(op_word(0, 1, 0, 1, 0, 1'b0));
+    send_op(op_word(1, 0, 1, 0, 1, 1'b1));
+    read_c(0);
+    read_c(1);
+    settle("after core reset");
+
+    // sweep short core reset pulses across ring accesses
+    $display("core reset: short pulses across ring accesses");
+    done_count = 0;
+    not_done_count = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      bit write;
+      logic [31:0] expected;
+      write = trial % 2 == 0;
+      reg_write(CTRL, 32'h1);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      if (write)
+        request = access_packet(1'b1, ICOUNT, 32'h5A00_0000 + trial, 4'b0110, 1'b0);
+      else
+        request = access_packet(1'b0, CTRL, 32'h0, 4'b1001, 1'b1);
+      bytes_before = ring_bytes_in;
+      push_packet(request);
+      while (ring_bytes_in - bytes_before < 5)
+        @(posedge ring_clk);
+      #(1.0 * (trial / 2));
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      receive_packet(reply, "access across a core reset pulse");
+      check_reply(request, reply, done, value);
+      if (done)
+        done_count++;
+      else
+        not_done_count++;
+      core_wait(4);
+      if (write) begin
+        expected = done ? 32'h5A00_0000 + trial : 32'h0;
+        expect_reg(ICOUNT, expected, $sformatf("ICOUNT after a write with done %0d", done));
+      end else begin
+        check(!done || value === 32'h3, $sformatf("read done across reset returned %h", value));
+      end
+      expect_reg(CTRL, 32'h3, "CTRL after a core reset pulse");
+    end
+    $display("core reset: %0d accesses done, %0d not done", done_count, not_done_count);
+    check(done_count != 0 && not_done_count != 0, "pulses did not straddle the crossing");
+    icount_expect = 0;
+    reg_write(ICOUNT, 32'h0);
+    settle("core reset pulses");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring reset alone
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    packet_t request;
+    packet_t reply;
+    int bytes_before;
+    int release_cycle;
+
+    $display("ring reset: loading tiles and starting ops");
+    load_everything(0);
+    settle("ring reset load");
+    reg_write(CTRL, 32'h1);
+    void'(push_op(op_word(0, 0, 0, 0, 0, 1'b0)));
+    void'(push_op(op_word(1, 1, 1, 1, 1, 1'b0)));
+    void'(push_op(op_word(0, 1, 0, 0, 0, 1'b0)));
+
+    // reset with three bytes of a write to CTRL received
+    $display("ring reset: reset after three bytes of a write to CTRL");
+    request = access_packet(1'b1, CTRL, 32'h0, 4'b0000, 1'b0);
+    bytes_before = ring_bytes_in;
+    for (int i = 0; i < 3; i++)
+      push_ring_byte(i == 0, request[i]);
+    while (ring_bytes_in - bytes_before < 3)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(5);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #0.002;
+    release_cycle = ring_cycle;
+
+    // offer a packet in the first cycle after the reset
+    $display("ring reset: read of CTRL offered in the first cycle after the reset");
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    bytes_before = ring_bytes_in;
+    push_packet(access_packet(1'b0, CTRL, 32'h0, 4'b0011, 1'b0));
+    while (ring_bytes_in == bytes_before && ring_cycle < release_cycle + 20)
+      @(posedge ring_clk);
+    check(ring_cycle == release_cycle + 3,
+          $sformatf("first byte after ring reset taken at sample %0d, expected %0d", ring_cycle,
+                    release_cycle + 3));
+    receive_packet(reply, "read right after ring reset");
+    check(reply[1][6] === 1'b1 && {reply[5], reply[4], reply[3], reply[2]} === 32'h1,
+          $sformatf("read of CTRL right after ring reset gave %h", reply));
+
+    // reset with a reply half sent
+    $display("ring reset: reset while a reply is half sent");
+    ring_ready_pct = 100;
+    push_packet(access_packet(1'b0, ICOUNT, 32'h0, 4'b0000, 1'b0));
+    while (ring_partial_count < 2)
+      @(posedge ring_clk);
+    ring_ready_pct = 0;
+    ring_wait(3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_ready_pct = 100;
+    ring_wait(3);
+    check(ring_packets.size() == 0, "packet left the node across a ring reset");
+
+    // drop stray bytes after the reset
+    $display("ring reset: stray bytes, then a packet");
+    for (int i = 0; i < 5; i++)
+      push_ring_byte(1'b0, 8'h00);
+    expect_reg(CTRL, 32'h1, "CTRL after stray bytes");
+
+    // reset while an access crosses
+    $display("ring reset: reset while a write of ICOUNT crosses");
+    wait_ports();
+    wait_rows();
+    settle("before a crossing ring reset");
+    reg_write(ICOUNT, 32'h0000_1000);
+    bytes_before = ring_bytes_in;
+    push_packet(access_packet(1'b1, ICOUNT, 32'h0000_2000, 4'b0000, 1'b0));
+    while (ring_bytes_in - bytes_before < 6)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_wait(2);
+    reg_read(ICOUNT, value);
+    check(value === 32'h1000 || value === 32'h2000,
+          $sformatf("ICOUNT %h after a write cut by ring reset", value));
+    icount_expect = value;
+
+    // check that the core kept working
+    $display("ring reset: core results and registers");
+    send_op(op_word(1, 0, 1, 1, 0, 1'b0));
+    read_c(0);
+    read_c(1);
+    settle("ring reset");
+    expect_reg(CTRL, 32'h1, "CTRL kept over ring resets");
+    reg_write(CTRL, 32'h3);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Transfers at reset edges
+
+  // offer one transfer on each core port, return their ids
+  task automatic offer_core(output int ids [3]);
+    tile_t tile;
+    tile = random_pairs(0);
+    ids[0] = push_tw(0, 0, 6, tile[6]);
+    ids[1] = push_cr(1, 9);
+    ids[2] = push_op(op_word(0, 0, 0, 0, 1, 1'b0));
+  endtask
+
+  task automatic check_core_accepts(input int ids [3], input int release_cycle, input string what);
+    for (int i = 0; i < 3; i++) begin
+      wait_accepted(ids[i], what);
+      check(accept_cycle.exists(ids[i]) && accept_cycle[ids[i]] == release_cycle + 3,
+            $sformatf("%s: transfer %0d accepted at sample %0d, expected %0d", what, i,
+                      accept_cycle.exists(ids[i]) ? accept_cycle[ids[i]] : -1,
+                      release_cycle + 3));
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    int ids [3];
+    int release_cycle;
+    int accepted_before;
+    packet_t request;
+    packet_t reply;
+    bit done;
+    logic [31:0] value;
+
+    $display("reset edges: loading every tile");
+    load_everything(0);
+    settle("reset edges load");
+
+    // hold core transfers from the first edge of a core reset
+    $display("reset edges: core transfers offered at the first edge of a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    accepted_before = op_accepts + tw_accepts + cr_accepts;
+    offer_core(ids);
+    core_wait(12);
+    check(op_accepts + tw_accepts + cr_accepts == accepted_before,
+          "core transfer accepted during core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    #0.002;
+    release_cycle = core_cycle;
+    check_core_accepts(ids, release_cycle, "held through core reset");
+    read_c(1);
+    wait_rows();
+    settle("transfers held through core reset");
+
+    // offer core transfers in the first cycle after a core reset
+    $display("reset edges: core transfers offered in the first cycle after a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    #0.002;
+    release_cycle = core_cycle;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    offer_core(ids);
+    check_core_accepts(ids, release_cycle, "offered right after core reset");
+    read_c(1);
+    wait_rows();
+    settle("transfers after core reset");
+
+    // hold a ring packet from the first edge of a ring reset
+    $display("reset edges: ring packet offered at the first edge of a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    accepted_before = ring_bytes_in;
+    request = access_packet(1'b0, CTRL, 32'h0, 4'b1100, 1'b0);
+    push_packet(request);
+    ring_wait(6);
+    check(ring_bytes_in == accepted_before, "ring byte accepted during ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #0.002;
+    release_cycle = ring_cycle;
+    while (ring_bytes_in == accepted_before && ring_cycle < release_cycle + 20)
+      @(posedge ring_clk);
+    check(ring_cycle == release_cycle + 3,
+          $sformatf("first ring byte after reset taken at sample %0d, expected %0d", ring_cycle,
+                    release_cycle + 3));
+    receive_packet(reply, "read held through ring reset");
+    check_reply(request, reply, done, value);
+    check(done && value === 32'h3, $sformatf("read held through ring reset gave %h", reply));
+    check(ring_packets.size() == 0, "extra packet after ring reset");
+
+    // offer a ring packet in the first cycle after a ring reset
+    $display("reset edges: ring packet offered in the first cycle after a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(5);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #0.002;
+    release_cycle = ring_cycle;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    accepted_before = ring_bytes_in;
+    request = access_packet(1'b1, ICOUNT, 32'h0000_0077, 4'b0011, 1'b1);
+    push_packet(request);
+    while (ring_bytes_in == accepted_before && ring_cycle < release_cycle + 20)
+      @(posedge ring_clk);
+    check(ring_cycle == release_cycle + 3,
+          $sformatf("first ring byte after reset taken at sample %0d, expected %0d", ring_cycle,
+                    release_cycle + 3));
+    receive_packet(reply, "write right after ring reset");
+    check_reply(request, reply, done, value);
+    check(done, "write right after ring reset not done");
+    icount_expect = 32'h77;
+
+    // assert both resets, as at power-up
+    $display("reset edges: both resets, transfers in the first cycle after them");
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_wait(30);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #0.002;
+        release_cycle = core_cycle;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        offer_core(ids);
+        check_core_accepts(ids, release_cycle, "offered right after both resets");
+      end
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_wait(8);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    for (int bank = 0; bank < 2; bank++) begin
+      a_known[bank] = '0;
+      c_known[bank] = '0;
+      b_known[bank][0] = '0;
+      b_known[bank][1] = '0;
+    end
+    expect_reg(CTRL, 32'h3, "CTRL after both resets");
+    wait_rows();
+    settle("both resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring access and forwarding
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] patterns [$];
+    bit done;
+    packet_t request;
+    packet_t reply;
+    packet_t sent [$];
+    int bytes_before;
+
+    $display("ring: reset values");
+    expect_reg(CTRL, 32'h3, "CTRL at reset");
+    expect_reg(STATUS, 32'h0, "STATUS at reset");
+    expect_reg(ICOUNT, 32'h0, "ICOUNT at reset");
+    expect_reg(NO_REGISTER, 32'h0, "address 3 at reset");
+
+    $display("ring: CTRL writes");
+    patterns = '{32'h0, 32'h1, 32'h2, 32'hFFFF_FFFC, 32'hFFFF_FFFF, 32'h5A5A_5A59};
+    foreach (patterns[i]) begin
+      pattern = patterns[i];
+      reg_write(CTRL, pattern);
+      expect_reg(CTRL, pattern & 32'h3, "CTRL after write");
+    end
+    reg_write(CTRL, 32'h3);
+
+    $display("ring: ICOUNT writes");
+    patterns = '{32'hDEAD_BEEF, 32'h0102_0304, 32'hFFFF_FFFF, 32'h0};
+    foreach (patterns[i]) begin
+      pattern = patterns[i];
+      reg_write(ICOUNT, pattern);
+      expect_reg(ICOUNT, pattern, "ICOUNT after write");
+    end
+
+    $display("ring: address 3 ignores writes");
+    reg_write(NO_REGISTER, 32'hFFFF_FFFF);
+    expect_reg(NO_REGISTER, 32'h0, "address 3 after write");
+    expect_reg(CTRL, 32'h3, "CTRL after write to address 3");
+    expect_reg(ICOUNT, 32'h0, "ICOUNT after write to address 3");
+    expect_reg(STATUS, 32'h0, "STATUS after write to address 3");
+
+    $display("ring: STATUS invalid flag set by an op, cleared by writing 1");
+    reg_write(STATUS, 32'h3);
+    expect_reg(STATUS, 32'h0, "STATUS after writing 1s to clear flags");
+    load_a(0, filled(32'h3C00_7C00));
+    load_b(1, 0, filled(32'h3C00_0000));
+    load_c(1, filled(32'h3F80_0000));
+    send_op(op_word(0, 0, 1, 0, 1, 1'b0));
+    read_c(1);
+    settle("invalid op");
+    check(status_expect == 2'b01, "bench model missed the invalid flag");
+    expect_reg(STATUS, 32'h1, "STATUS after Inf times zero");
+    reg_write(STATUS, 32'h0);
+    expect_reg(STATUS, 32'h1, "STATUS after writing 0");
+    reg_write(STATUS, 32'h2);
+    expect_reg(STATUS, 32'h1, "STATUS after writing 1 to overflow");
+    reg_write(STATUS, 32'hFFFF_FFFD);
+    expect_reg(STATUS, 32'h0, "STATUS after writing 1 to invalid");
+
+    $display("ring: command bits kept, done cleared then set");
+    ring_access(1'b0, ICOUNT, 32'hFFFF_FFFF, done, value, 4'b1010, 1'b1);
+    check(done && value === icount_expect, $sformatf("read of ICOUNT gave %h", value));
+    ring_access(1'b1, NO_REGISTER, 32'h1357_9BDF, done, value, 4'b0101, 1'b1);
+    check(done, "write to address 3 not done");
+
+    $display("ring: forwarding");
+    patterns = '{32'h01, 32'h02, 32'h80, 32'hFF, 32'h41};
+    foreach (patterns[i]) begin
+      request = {8'($urandom()), 8'($urandom()), 8'($urandom()), 8'($urandom()),
+                 8'($urandom()), 8'h00};
+      request[0] = patterns[i][7:0];
+      request[1][1:0] = 2'd0;
+      request[1][7] = 1'b1;
+      ring_gap = 70;
+      push_packet(request);
+      receive_packet(reply, "forwarded packet");
+      check(reply === {request[5:1], 8'(request[0] - 8'd1)},
+            $sformatf("packet %h forwarded as %h", request, reply));
+      check(ring_out_start_cycle > ring_in_last_cycle,
+            "node sent a packet on before it had received the whole packet");
+    end
+    ring_gap = 0;
+    expect_reg(CTRL, 32'h3, "CTRL after forwarded writes");
+
+    $display("ring: a start inside a packet drops it");
+    request = access_packet(1'b1, CTRL, 32'h0, 4'b0000, 1'b0);
+    for (int i = 0; i < 3; i++)
+      push_ring_byte(i == 0, request[i]);
+    expect_reg(CTRL, 32'h3, "CTRL after a cut write");
+    request = {8'h11, 8'h22, 8'h33, 8'h44, 8'h85, 8'h02};
+    for (int i = 0; i < 5; i++)
+      push_ring_byte(i == 0, request[i]);
+    expect_reg(CTRL, 32'h3, "CTRL after a cut forwarded packet");
+    check(ring_packets.size() == 0, "cut packet sent on");
+
+    $display("ring: stray bytes dropped");
+    for (int i = 0; i < 7; i++)
+      push_ring_byte(1'b0, 8'h00);
+    expect_reg(CTRL, 32'h3, "CTRL after stray bytes");
+    check(ring_packets.size() == 0, "stray bytes sent on");
+
+    $display("ring: back-pressure on ring_out_ready");
+    ring_ready_pct = 0;
+    bytes_before = ring_bytes_in;
+    sent.delete();
+    for (int n = 0; n < 5; n++) begin
+      if (n % 2 == 0)
+        request = access_packet(1'b0, n % 4 == 0 ? CTRL : ICOUNT, 32'h0, 4'(n), 1'b0);
+      else
+        request = {8'($urandom()), 8'($urandom()), 8'($urandom()), 8'($urandom()),
+                   8'($urandom() | 1), 8'(n + 1)};
+      sent.push_back(request);
+      push_packet(request);
+    end
+    ring_wait(200);
+    check(ring_in_ready_seen === 1'b0, "ring_in_ready high with the ring stalled");
+    check(ring_bytes_in - bytes_before <= 12,
+          $sformatf("node took %0d bytes with ring_out_ready low", ring_bytes_in - bytes_before));
+    ring_ready_pct = 40;
+    foreach (sent[n]) begin
+      receive_packet(reply, "packet after back-pressure");
+      if (sent[n][0] == 8'h00) begin
+        check_reply(sent[n], reply, done, value);
+        check(done && value === (sent[n][1][1:0] == CTRL ? 32'h3 : icount_expect),
+              $sformatf("read under back-pressure gave %h", reply));
+      end else begin
+        check(reply === {sent[n][5:1], 8'(sent[n][0] - 8'd1)},
+              $sformatf("packet %h forwarded as %h", sent[n], reply));
+      end
+    end
+
+    $display("ring: random throttling");
+    ring_gap = 40;
+    ring_ready_pct = 60;
+    for (int n = 0; n < 12; n++) begin
+      pattern = $urandom();
+      reg_write(ICOUNT, pattern);
+      expect_reg(ICOUNT, pattern, "ICOUNT under throttling");
+    end
+    ring_gap = 0;
+    ring_ready_pct = 100;
+    reg_write(ICOUNT, 32'h0);
+    check(ring_packets.size() == 0, "extra packets on the ring");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+    power_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "accumulate": test_accumulate();
+      "vectors": test_vectors();
+      "ordering": test_ordering();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_edges": test_reset_edges();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check(op_queue.size() == 0 && tw_queue.size() == 0 && cr_queue.size() == 0 &&
+          !op_busy && !tw_busy && !cr_busy, "core transfers left over");
+    check(row_expect.size() == 0, "C rows outstanding at the end");
+    check(ring_packets.size() == 0 && ring_queue.size() == 0 && !ring_busy,
+          "ring bytes left over");
+    $display("checked %0d C rows, %0d rows of unknown contents skipped", rows_checked,
+             rows_skipped);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $error("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // Give each run about four times its own length in simulated time
+  initial begin
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "vectors": watchdog_us = 300.0;
+      "ordering": watchdog_us = 120.0;
+      "core_reset": watchdog_us = 80.0;
+      "random", "ring": watchdog_us = 60.0;
+      default: watchdog_us = 30.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $error("BENCH FAIL watchdog after %0.1f us in test %s", watchdog_us, test_name);
+    $finish;
+  end
+
+endmodule
