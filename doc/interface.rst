@@ -4,8 +4,8 @@ Entiat-TMU interface
 Entiat-TMU is the complex FP16 tile multiply unit of one core. The core sends it decoded
 instructions, loads its tiles one 512-bit row at a time, reads result rows back and reaches its
 control registers over the register ring. This document gives everything that you can see at the
-ports and registers. The arithmetic of an element is defined in the plan (doc/plan.rst, section
-Arithmetic).
+ports and registers. The arithmetic of an element is defined in the Entiat-TMU plan, section
+Arithmetic.
 
 Ports
 -----
@@ -205,7 +205,7 @@ write to ICOUNT in the same cycle as a retire takes the written value, and that 
 counted. Clearing CTRL.clock-gate enable holds every clock gate of the block open.
 
 STATUS.invalid is set when an element raises invalid and STATUS.overflow when a finite element
-rounds to infinity (see the plan, section Arithmetic).
+rounds to infinity (see the Entiat-TMU plan, section Arithmetic).
 
 Resets
 ------

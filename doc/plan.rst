@@ -14,7 +14,7 @@ the real-part instruction adds the sum over k of (Are·Bre − Aim·Bim) and the
 instruction adds the sum over k of (Are·Bim + Aim·Bre), where A is A[i][k] and B is B[k][j].
 The 32 products and C are added exactly and rounded once, so the result does not depend on the order
 of the products. You reach the block through the ports, registers and register ring of the interface
-specification (doc/interface.rst), which also gives the ordering rules and the resets.
+specification (Entiat-TMU interface), which also gives the ordering rules and the resets.
 
 Each element is computed by one lane, the feedback-accumulator processing element of "Hardware
 Acceleration Technology of Matrix Multiplier Based on Systolic Array" (section 2.1). Its adder works
