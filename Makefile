@@ -182,6 +182,21 @@ xsim-bad:
 	  || { echo "xsim-bad: FAIL, the run failed for another reason"; exit 1; }
 	@echo "xsim-bad: PASS, the run without a reset reported unknown outputs, as it must"
 
+# continuous integration: function checks, the flow through placement and its checks
+CI_OUT = $(BUILD)/signoff-ci
+
+.PHONY: ci model-test function
+ci: model-test function place equiv early floorplan-check floorplan-check-bad xsim xsim-bad
+	@echo "ci: PASS"
+
+model-test:
+	@echo "model-test: reference model self-test"
+	python3 model/test_model.py
+
+function:
+	@echo "function: signoff checks lock, design, bench, coverage and mutants into $(CI_OUT)"
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+
 clean:
 	@echo "clean: removing $(BUILD)/$(TOP), $(BENCH_OUT)"
 	rm -rf $(BUILD)/$(TOP) $(BENCH_OUT)
