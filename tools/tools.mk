@@ -56,3 +56,8 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 export EQUIV_JOB
+
+# Layout tool options beyond OpenROAD's commands, which the layout scripts
+# take from the environment. The skew bound keeps the tree builder from
+# spending skew on data paths.
+PNR_CTS_ARGS = -max_skew 25
