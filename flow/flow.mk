@@ -110,3 +110,205 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	@echo "layout-picture: $@"
 	@PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# clock tree, with setup and hold repair at both corners
+CTS_DIR = $(BUILD)/$(TOP)/cts
+
+.PHONY: cts
+
+cts: $(CTS_DIR)/$(TOP).def
+
+$(CTS_DIR)/inputs.sha256: $(PLACED_DEF) FORCE
+	@$(STAMP) $@ '$(PNR) $(PNR_CTS_ARGS)' flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(PLACED_DEF)
+
+$(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,cts,flow/cts.tcl,$(CTS_DIR),STAGE_INPUT=$(PLACE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) \
+	  CTS_ARGS='$(PNR_CTS_ARGS)')
+	@cat $(CTS_DIR)/timing_summary.rpt $(CTS_DIR)/macro_hold.rpt
+
+# global routing, with repair on the global routes
+GRT_DIR = $(BUILD)/$(TOP)/grt
+
+.PHONY: grt
+
+grt: $(GRT_DIR)/$(TOP).def
+
+$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).def FORCE
+	@$(STAMP) $@ '$(PNR)' flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(CTS_DIR)/$(TOP).def
+
+$(GRT_DIR)/$(TOP).def: $(GRT_DIR)/inputs.sha256
+	$(call run_stage,grt,flow/global_route.tcl,$(GRT_DIR),STAGE_INPUT=$(CTS_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
+	@cat $(GRT_DIR)/timing_summary.rpt $(GRT_DIR)/macro_hold.rpt
+
+# detailed routing, antennas and fill
+ROUTE_DIR = $(BUILD)/$(TOP)/route
+
+.PHONY: route
+
+route: $(ROUTE_DIR)/$(TOP).def
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/$(TOP).def FORCE
+	@$(STAMP) $@ '$(PNR)' flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(GRT_DIR)/$(TOP).def
+
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,route,flow/route.tcl,$(ROUTE_DIR),STAGE_INPUT=$(GRT_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
+	@cat $(ROUTE_DIR)/timing_summary.rpt $(ROUTE_DIR)/macro_hold.rpt
+
+# ECO on the routed layout: repair on extracted parasitics, route the changes, fill again
+ECO_DIR = $(BUILD)/$(TOP)/eco
+
+.PHONY: eco
+
+eco: $(ECO_DIR)/$(TOP).def
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).def FORCE
+	@$(STAMP) $@ '$(PNR)' flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(ROUTE_DIR)/$(TOP).def
+
+$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,eco,flow/eco.tcl,$(ECO_DIR),STAGE_INPUT=$(ROUTE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
+	@cat $(ECO_DIR)/timing_summary.rpt
+
+# final layout, netlist, parasitics and GDS
+# The GDS takes the cells' layouts from the kit. The macros have none and stay
+# empty cells, which sign-off takes as black boxes.
+FINAL_DIR = $(BUILD)/$(TOP)/final
+FINAL_INPUT = $(ECO_DIR)
+CELL_GDS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+STREAM_GDS = python3 flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS) \
+  --cells $(CELL_GDS) --allow-empty 'fake.*' --top $(TOP)
+FINAL_DEF = $(FINAL_DIR)/$(TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
+
+.PHONY: finish final-picture
+
+finish: $(FINAL_DEF) $(FINAL_DIR)/$(TOP).png
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT)/$(TOP).def FORCE
+	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/finish.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
+	  $(FLOW_SDC_FILES) $(FINAL_INPUT)/$(TOP).def
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef &: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,finish,flow/finish.tcl,$(FINAL_DIR),STAGE_INPUT=$(FINAL_INPUT)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
+	@cat $(FINAL_DIR)/timing_summary.rpt $(FINAL_DIR)/macro_hold.rpt
+	$(STREAM_GDS) $(FINAL_DEF) $(FINAL_GDS) > $(FINAL_DIR)/stream.log 2>&1 || { cat $(FINAL_DIR)/stream.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/stream.log
+
+final-picture: $(FINAL_DIR)/$(TOP).png
+
+$(FINAL_DIR)/$(TOP).png: $(FINAL_DEF) scripts/layout_picture.tcl
+	@echo "final-picture: $@"
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# hand-off views: abstract, timing views by corner, netlist, parasitics, constraints, GDS
+HANDOFF_DIR = $(BUILD)/$(TOP)/handoff
+VIEW_CORNERS = SS TT FF
+VIEW_SDC = $(HANDOFF_DIR)/model/func.sdc
+HANDOFF_COPIES = $(TOP).v $(TOP).spef $(TOP).gds $(TOP).def
+view_stage = $(call run_stage,views_$(1),flow/views.tcl,$(HANDOFF_DIR),STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb \
+  VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_OUTPUTS='$(4)' VIEW_SPEF=$(FINAL_DIR)/$(TOP).spef)
+
+.PHONY: handoff
+
+handoff: $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+  $(HANDOFF_COPIES:%=$(HANDOFF_DIR)/%)
+	@echo "handoff: views in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ '$(PNR)' flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) $(FINAL_DEF)
+
+# constraints of the timing views, without the port drivers
+$(VIEW_SDC): $(HANDOFF_DIR)/inputs.sha256
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' constraints/common.sdc > $(dir $@)common.sdc
+	cp constraints/func.sdc $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEW_SDC)
+	$(call view_stage,$*,$*,$(VIEW_SDC),lib)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_func.sdc &: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_stage,func,SS,constraints/func.sdc,lef sdc)
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_stage,shift,SS,constraints/shift.sdc,sdc)
+
+$(HANDOFF_COPIES:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# floorplan and scan targets of the final layout
+.PHONY: final-check
+
+final-check: $(FINAL_DEF)
+	@echo "final-check: $(FINAL_DEF)"
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/final.log 2>&1; status=$$?; \
+	  grep -E '^(check|floorplan_check):' $(CHECK_DIR)/final.log; exit $$status
+
+# accumulate loop of each lane on the final layout
+# The slow corner's parasitics from sign-off are read where a sign-off run left
+# them, else those of the finish stage.
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+LOOP_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef) $(FINAL_DIR)/$(TOP).spef)
+PLANNED_CELLS = 51000
+
+.PHONY: loop-report clock-report vt-mix cell-count signoff
+
+loop-report: $(FINAL_DEF)
+	@echo "loop-report: $(FINAL_DIR)/$(TOP).odb with $(LOOP_SPEF)"
+	@LOOP_DB=$(FINAL_DIR)/$(TOP).odb LOOP_SPEF=$(LOOP_SPEF) LOOP_SDC=constraints/func.sdc LOOP_REPORT=$(FINAL_DIR)/loops.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/loop_report.tcl > $(FINAL_DIR)/loop_report.log 2>&1; status=$$?; \
+	  grep '^loop_report:' $(FINAL_DIR)/loop_report.log; cat $(FINAL_DIR)/loops.rpt 2>/dev/null; exit $$status
+
+# clock insertion delay and skew of the final layout
+clock-report: $(FINAL_DEF)
+	@echo "clock-report: $(FINAL_DIR)/$(TOP).odb"
+	@CLOCK_DB=$(FINAL_DIR)/$(TOP).odb CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef CLOCK_REPORT=$(FINAL_DIR)/clocks.rpt \
+	  FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/clock_report.log; exit 1; }
+	@cat $(FINAL_DIR)/clocks.rpt
+
+# SLVT share and placed cells of the final layout
+vt-mix: $(FINAL_DEF)
+	scripts/vt_mix.py $(FINAL_DEF)
+
+cell-count: $(FINAL_DEF)
+	scripts/cell_count.py $(FINAL_DEF) $(PLANNED_CELLS)
+
+# everything from a clean checkout to GDS, sign-off and the project's own checks
+# Every check runs even after one fails, and the target fails if any failed or
+# could not run. The scan shift and four-state simulations join once their
+# targets exist.
+signoff: finish handoff
+	@failed=""; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in loop-report clock-report vt-mix cell-count final-check; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in scan-sim xsim; do \
+	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  else \
+	    echo "signoff: there is no $$check target yet, so it did not run"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, sign-off and every check of the project"
+
+# static drop on the final layout, with the same estimates of power
+FINAL_DROP_DIR = $(FINAL_DIR)/drop
+
+.PHONY: final-drop
+
+final-drop: $(FINAL_DROP_DIR)/ir_drop.rpt
+
+$(FINAL_DROP_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ '$(PNR)' flow/ir_drop.tcl $(FLOW_COMMON) $(FINAL_DEF)
+
+$(FINAL_DROP_DIR)/ir_drop.rpt: $(FINAL_DROP_DIR)/inputs.sha256
+	$(call run_stage,drop,flow/ir_drop.tcl,$(FINAL_DROP_DIR),STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb)
+	@cat $@

@@ -182,3 +182,211 @@ proc report_scan_enable {} {
   set net [[[ord::get_db_block] findBTerm scan_en] getNet]
   puts "scan_en drives [llength [$net getITerms]] pins directly"
 }
+
+# read the functional constraints with scan_en free
+# Case analysis on scan_en would hide the shift paths into SI and, through the
+# clock gates' SE pins, the registers behind every gate, so hold repair would
+# miss scan shift. Setup from scan_en is left to the shift mode, whose period
+# is 8.5 times longer.
+proc read_flow_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# find the macro pins that the clock network reaches
+proc macro_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [um $x] [um $y]
+}
+
+proc is_clock_gate {inst} {
+  regexp {^ICG} [[$inst getMaster] getName]
+}
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+# list the nets of a clock ahead of its gates
+proc ungated_clock_nets {root_name} {
+  set found {}
+  set todo [list [[[ord::get_db_block] findBTerm $root_name] getNet]]
+  while {$todo ne ""} {
+    set todo [lassign $todo net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_tree_cell $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# find the ungated net of a clock that feeds the clock gate nearest a point
+proc nearest_gate_net {root_name x y} {
+  set best ""
+  foreach net [ungated_clock_nets $root_name] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_clock_gate [$iterm getInst]]} {
+        continue
+      }
+      lassign [pin_location $iterm] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "$root_name reaches no clock gate"
+  }
+  return $best
+}
+
+# report worst and total slack of setup and hold at each corner
+proc report_stage_timing {file} {
+  set stream [open $file w]
+  set header [format "%-6s %-6s %10s %12s %9s" corner check worst_ps total_ps failing]
+  puts $header
+  puts $stream $header
+  foreach corner [dict keys $::timing_corners] {
+    foreach {side check} {max setup min hold} {
+      set worst ""
+      foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set total 0.0
+      set failing 0
+      foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $end slack]}]
+        incr failing
+      }
+      set line [format "%-6s %-6s %10.1f %12.1f %9d" $corner $check $worst $total $failing]
+      puts $line
+      puts $stream $line
+    }
+  }
+  close $stream
+}
+
+# report the buffers in front of each macro's inputs and its worst hold at each corner
+# A buffer counts when it lies between a macro input and the cell that
+# drives it, so hold buffers and any repair buffer on those nets are counted.
+proc report_macro_hold {file} {
+  set stream [open $file w]
+  set header [format "%-8s %7s %8s %s" macro inputs buffers [join [lmap corner [dict keys $::timing_corners] { format "%12s" hold_${corner}_ps }] " "]]
+  puts $header
+  puts $stream $header
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set buffers [dict create]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [sta::is_clock $pin]} {
+        continue
+      }
+      lappend pins $pin
+      set net [$iterm getNet]
+      while {1} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        dict set buffers [[$driver getInst] getName] 1
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set holds {}
+    foreach corner [dict keys $::timing_corners] {
+      set worst ""
+      foreach end [find_timing_paths -path_delay min -scenes $corner -to $pins -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend holds [format "%12.1f" $worst]
+    }
+    set line [format "%-8s %7d %8d %s" [string map {.u_macro {}} [$inst getName]] [llength $pins] [dict size $buffers] [join $holds " "]]
+    puts $line
+    puts $stream $line
+  }
+  close $stream
+}
+
+# find the rising-edge latency of a clock pin, early and late
+proc pin_latency {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin] in: $text"
+  }
+  list $early $late
+}
+
+proc clock_reaches {pin clock} {
+  with_output_to_variable text { report_arrival -scene [lindex [dict keys $::timing_corners] 0] $pin }
+  string match "*($clock ^)*" $text
+}
+
+# find the clock pins of a clock's registers, clock gates and macros left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# extract the routed layout, write its parasitics and time every corner with them
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $::timing_corners] {
+    read_spef -corner $corner $spef
+  }
+}

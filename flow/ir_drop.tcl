@@ -9,10 +9,10 @@ set out $::env(STAGE_OUTPUT)
 file mkdir $out
 
 # give M8 and M9 a resistance
-# The kit states none for them, and the drop analysis stops without one. The
-# value per micron of minimum width gives them M7's 0.4 ohm a square.
-foreach layer {M8 M9} {
-  set_layer_rc -layer $layer -resistance $upper_mesh_resistance
+# The kit's LEF states none for them, and the drop analysis stops without
+# one. The values are those of the kit's extraction rules.
+foreach {layer resistance} $upper_mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   puts [format "%s %.4g ohm a square" $layer [[[ord::get_db_tech] findLayer $layer] getResistance]]

@@ -19,6 +19,12 @@ adopt_buffers $netlist_cells
 # stitch the chains by location
 source $flow_dir/scan_stitch.tcl
 
+# buffer the ports
+# Every port that switches gets a buffer between its pin and the logic, so
+# no port drives or loads a gate of the design directly.
+buffer_ports -buffer_cell $port_buffer
+adopt_buffers $netlist_cells
+
 # buffer scan_en and repair slew and load
 estimate_parasitics -placement
 repair_design

@@ -19,6 +19,7 @@ set cell_lefs [list \
 set macro_masters {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
 set cell_vts {LVT SLVT}
 set corner_tag SS
+set timing_corners {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* ASYNC* DHL* DLL*}
 
 # floorplan
@@ -68,18 +69,37 @@ set complete_instance_regexp {^(u_complete)[./]}
 set complete_density 0.70
 set accumulator_regexp {[./]acc\[[0-9]+\]}
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # placement
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
 
 # drop estimate
 set bump_pitch 50.0
 set bump_pad 16.0
-set upper_mesh_resistance 0.01
+set upper_mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 set logic_power_mw 40.0
 set macro_power_mw {fakeram7_64x256 4.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
 set supply_voltage 0.70
 set slow_supply_voltage 0.63
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_clock_offset 2.0
+set cts_setup_margin 0
+set cts_hold_margin 5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set macro_pin_strip {0.25 0.1}
+set route_setup_margin 0
+set route_hold_margin 10
+set eco_setup_margin 0
+set eco_hold_margin 5
+set filler_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+
+# final views
+set physical_only_cells {TAPCELL* FILLER* DECAP*}

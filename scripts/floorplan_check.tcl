@@ -112,15 +112,25 @@ set body {
   judge settings/pin_front_space [expr {$pin_front_space >= 15.0}] "$pin_front_space um"
 
   # outline and utilization
+  # A routed layout is held to the routed range, since tree, hold and repair
+  # buffers come on top of the placement. Fill never counts.
+  set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
   set width [expr {$core_x1 - $core_x0}]
   set height [expr {$core_y1 - $core_y0}]
   set used 0.0
   foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
     set used [expr {$used + [master_area [$inst getMaster]]}]
   }
   set utilization [expr {100 * $used / ($width * $height)}]
   judge outline/aspect [expr {abs($height / $width - 1.5) <= 0.02}] [format "%.2f x %.2f um, %.3f" $width $height [expr {$height / $width}]]
-  judge outline/utilization [expr {abs($utilization - 56.0) <= 1.5}] [format "%.2f%%" $utilization]
+  if {$routed} {
+    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 62.0}] [format "%.2f%%, routed" $utilization]
+  } else {
+    judge outline/utilization [expr {abs($utilization - 56.0) <= 1.5}] [format "%.2f%%" $utilization]
+  }
 
   # macro places and orientations
   set expected {
@@ -414,6 +424,18 @@ set body {
     set members {}
     foreach group [$region getGroups] {
       set members [concat $members [$group getInsts]]
+    }
+
+    # leave out the tree and hold buffers that joined a routed lane
+    if {$routed} {
+      set own {}
+      foreach inst $members {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp $lane_instance_regexp $name]} {
+          lappend own $inst
+        }
+      }
+      set members $own
     }
     set density [expr {100 * [cells_area $members] / $area}]
     judge lanes/[$region getName] [expr {$density <= 100 * $lane_density + 1e-6}] [format "%.1f um2, %d cells, %.1f%%" $area [llength $members] $density]

@@ -12,6 +12,7 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# draw cells, macros and fences without the supply straps
+# draw cells, macros and fences without the wires
 puts "layout_picture: writing $::env(PICTURE_PNG)"
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)
