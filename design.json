@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +gating=0",
       "+test=vectors",
       "+test=ordering",
       "+test=core_reset",

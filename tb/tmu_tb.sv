@@ -18,6 +18,7 @@ module tmu_tb;
   // run settings
   string test_name = "workload";
   int seed = 1;
+  int gating = 1;
   real period_ns = 1.176;
   real watchdog_us = 30.0;
   int errors = 0;
@@ -314,6 +315,8 @@ module tmu_tb;
   bit cr_holding = 1'b0;
   logic [511:0] cr_held_data = '0;
   logic op_ready_seen = 1'b0;
+  int op_ready_cycle = 0;
+  int op_ready_cycle_at_reset = 0;
 
   function automatic int push_op(input logic [31:0] word);
     op_item_t item;
@@ -418,11 +421,14 @@ module tmu_tb;
     if (core_in_reset && !core_was_in_reset) begin
       core_reset_seen = 1'b1;
       core_resets++;
+      op_ready_cycle_at_reset = op_ready_cycle;
       row_expect.delete();
       cr_holding = 1'b0;
       model_core_reset();
     end
     op_ready_seen = op_ready;
+    if (op_ready === 1'b1)
+      op_ready_cycle = core_cycle;
     if (!core_reset_seen)
       return;
 
@@ -1012,7 +1018,9 @@ module tmu_tb;
 
   task automatic test_random();
     int ops_before;
-    $display("random: seed %0d", seed);
+    $display("random: seed %0d, clock gating %s", seed, gating ? "on" : "off");
+    if (!gating)
+      reg_write(CTRL, 32'h1);
     $display("loading every tile");
     load_everything(0);
     settle("random load");
@@ -1030,6 +1038,7 @@ module tmu_tb;
     ring_gap = 0;
     ring_ready_pct = 100;
     settle("random program");
+    expect_reg(CTRL, gating ? 32'h3 : 32'h1, "CTRL after the random program");
     $display("random: %0d real ops, %0d reserved ops, %0d reserved tile writes",
              real_ops - ops_before, reserved_ops, reserved_beats);
   endtask
@@ -1153,33 +1162,44 @@ module tmu_tb;
       expect_reg(ICOUNT, icount_expect, $sformatf("%s ICOUNT", names[n]));
     end
 
-    // raise invalid from one column at a time, so that every lane meets a source
+    // Raise invalid from one B operand at a time. A lane takes every LANES-th column and the
+    // imaginary op swaps the B halves, so a signaling NaN in each half under each opcode, in
+    // every column position of a group of 8, reaches both B operand slots of every lane.
     a_tile = random_pairs(0);
     a_tile[0][32*3 +: 32] = 32'h0;
     load_a(0, a_tile);
-    for (int source = 0; source < 32; source++) begin
+    for (int source = 0; source < 48; source++) begin
+      int lane;
+      int half;
+      int opcode;
       int column;
       logic [31:0] poison;
-      column = source % 16;
+      logic [15:0] operand;
+      half = source / 8 % 2;
+      if (source < 32) begin
+        opcode = source / 16;
+        column = source % 8 + 8 * ((half + opcode) % 2);
+        operand = {1'(source / 3), 5'h1F, 1'b0, 9'(source * 37 + 1)};
+      end else begin
+        opcode = source / 2 % 2;
+        column = source % 8 + 8 * half;
+        operand = {1'(source), 15'h7C00};
+      end
+      lane = column % LANES;
       b_tile = random_pairs(0);
       poison = b_tile[3][32*column +: 32];
-      if (source < 16 && column % 2 == 0)
-        poison[15:0] = 16'h7D00;
-      else if (source < 16)
-        poison[31:16] = 16'hFC01;
-      else if (column % 2 == 0)
-        poison[15:0] = 16'h7C00;
-      else
-        poison[31:16] = 16'hFC00;
+      poison[16*half +: 16] = operand;
       b_tile[3][32*column +: 32] = poison;
-      $display("invalid source in column %0d: B pair %h", column, poison);
+      $display("invalid source for lane %0d in column %0d, %s half, %s op: B pair %h", lane,
+               column, half ? "imaginary" : "real", opcode ? "imag" : "real", poison);
       reg_write(STATUS, 32'h3);
       load_b(source % 2, 0, b_tile);
-      send_op(op_word(source / 2 % 2, 0, source % 2, 0, 1, 1'b1));
+      send_op(op_word(opcode, 0, source % 2, 0, 1, 1'b1));
       read_c(1);
       wait_rows();
       check(status_expect == 2'b01, "bench model missed an invalid source");
-      expect_reg(STATUS, 32'h1, $sformatf("STATUS with an invalid source in column %0d", column));
+      expect_reg(STATUS, 32'h1, $sformatf("STATUS with an invalid source for lane %0d, column %0d",
+                                          lane, column));
     end
 
     // check that exact zero sums keep C
@@ -1214,29 +1234,37 @@ module tmu_tb;
     load_everything(0);
     settle("ordering load");
 
-    // read and then write one C row while cr_ready holds the reads
-    $display("ordering: C reads of C0 rows 1 and 2 held by cr_ready, then writes of both rows");
-    cr_ready_pct = 0;
-    read_id[0] = push_cr(0, 1);
-    read_id[1] = push_cr(0, 2);
-    read_id[2] = push_cr(0, 3);
-    core_wait(40);
-    check(accept_cycle.exists(read_id[0]) && accept_cycle.exists(read_id[1]),
-          "C read staging did not take a request and a row");
-    check(!accept_cycle.exists(read_id[2]),
-          "C read staging took more than a request and a row with cr_ready low");
-    tile = random_c(0);
-    write_id[0] = push_tw(4, 0, 1, tile[1]);
-    write_id[1] = push_tw(4, 1, 2, tile[2]);
-    wait_accepted(write_id[1], "tile writes behind held C reads");
-    core_wait(40);
-    check(!row_done.exists(read_id[0]), "row taken while cr_ready low");
-    cr_ready_pct = 100;
-    wait_rows();
-    $display("ordering: reading C0 rows 1 and 2 again, expecting the new rows");
-    void'(push_cr(0, 1));
-    void'(push_cr(0, 2));
-    wait_rows();
+    // Read and then write one C row while cr_ready holds the reads. The write of the row whose
+    // read still waits goes first, and the second pass shifts it into the other staging entry.
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("ordering: C reads of C0 rows 1 and 2 held by cr_ready, then writes of both");
+      if (pass == 1) begin
+        tile = random_pairs(0);
+        write_id[0] = push_tw(1, 0, 0, tile[0]);
+        wait_accepted(write_id[0], "tile write of A1 row 0");
+      end
+      cr_ready_pct = 0;
+      read_id[0] = push_cr(0, 1);
+      read_id[1] = push_cr(0, 2);
+      read_id[2] = push_cr(0, 3);
+      core_wait(40);
+      check(accept_cycle.exists(read_id[0]) && accept_cycle.exists(read_id[1]),
+            "C read staging did not take a request and a row");
+      check(!accept_cycle.exists(read_id[2]),
+            "C read staging took more than a request and a row with cr_ready low");
+      tile = random_c(0);
+      write_id[0] = push_tw(4, 0, 2, tile[2]);
+      write_id[1] = push_tw(4, 1, 1, tile[1]);
+      wait_accepted(write_id[1], "tile writes behind held C reads");
+      core_wait(40);
+      check(!row_done.exists(read_id[0]), "row taken while cr_ready low");
+      cr_ready_pct = 100;
+      wait_rows();
+      $display("ordering: reading C0 rows 1 and 2 again, expecting the new rows");
+      void'(push_cr(0, 1));
+      void'(push_cr(0, 2));
+      wait_rows();
+    end
 
     // write and then read one C row
     $display("ordering: tile write then C read of C1 row 4, and both at one edge on row 5");
@@ -1438,6 +1466,7 @@ module tmu_tb;
   task automatic test_core_reset();
     int done_count;
     int not_done_count;
+    int issued_count;
     int bytes_before;
     bit done;
     logic [31:0] value;
@@ -1531,6 +1560,51 @@ module tmu_tb;
     end
     $display("core reset: %0d accesses done, %0d not done", done_count, not_done_count);
     check(done_count != 0 && not_done_count != 0, "pulses did not straddle the crossing");
+
+    // Sweep pulses across a write that sets CTRL.enable under two queued ops. Once op_ready
+    // has risen before the reset, the head op has issued, so the write was performed and its
+    // reply must be done.
+    $display("core reset: pulses across a write of CTRL.enable with a full op queue");
+    issued_count = 0;
+    not_done_count = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      bit issued;
+      int start_cycle;
+      reg_write(CTRL, 32'h0);
+      void'(push_op(op_word(0, 0, 0, 0, 0, 1'b0)));
+      void'(push_op(op_word(1, 1, 1, 1, 1, 1'b1)));
+      wait_ports();
+      core_wait(3);
+      check(op_ready_seen === 1'b0, "op_ready high with two ops queued and enable clear");
+      start_cycle = core_cycle;
+      request = access_packet(1'b1, CTRL, 32'h1, 4'b0011, 1'b1);
+      bytes_before = ring_bytes_in;
+      push_packet(request);
+      while (ring_bytes_in - bytes_before < 6)
+        @(posedge ring_clk);
+      core_wait(trial);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_wait(2);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      receive_packet(reply, "write of CTRL.enable across a core reset pulse");
+      check_reply(request, reply, done, value);
+      issued = op_ready_cycle_at_reset > start_cycle;
+      if (issued)
+        issued_count++;
+      if (!done)
+        not_done_count++;
+      check(done || !issued,
+            $sformatf("write of CTRL.enable issued an op before the core reset, reply %h", reply));
+      core_wait(4);
+      reg_read(CTRL, value);
+      check(value === 32'h3 || (value === 32'h1 && done && !issued),
+            $sformatf("CTRL %h after a write with done %0d across a core reset", value, done));
+    end
+    $display("core reset: %0d ops issued before the reset, %0d writes not done", issued_count,
+             not_done_count);
+    check(issued_count != 0 && not_done_count != 0, "pulses did not straddle the write");
     icount_expect = 0;
     reg_write(ICOUNT, 32'h0);
     settle("core reset pulses");
@@ -1948,6 +2022,7 @@ module tmu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gating=%d", gating));
     void'($urandom(seed));
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
     power_up();
