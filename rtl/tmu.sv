@@ -102,6 +102,11 @@ module tmu
   logic [63:0]          comp_wr_data;
   logic [1:0]           comp_bank_delay;
   logic [1:0][63:0]     c_data;
+  logic [1:0]           c_rd_en;
+  logic [1:0][6:0]      c_rd_addr;
+  logic [1:0]           c_wr_en;
+  logic [1:0][6:0]      c_wr_addr;
+  logic [1:0][63:0]     c_wr_data;
 
   // feeder and lanes
   logic                 feed_enable;
@@ -357,24 +362,33 @@ module tmu
   );
 
   // C memories, shared by bank between the completion unit and the ports
+  // Share each C macro between the completion unit and the ports by bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_c_port
+    assign c_rd_en[bank] = (comp_rd_en && comp_rd_bank == bank) || (cr_rd_en && cr_rd_bank == bank);
+    assign c_rd_addr[bank] = (comp_rd_en && comp_rd_bank == bank) ? comp_rd_addr : cr_rd_addr;
+    assign c_wr_en[bank] = (comp_wr_en && comp_wr_bank == bank) || tw_c_wr_en[bank];
+    assign c_wr_addr[bank] = (comp_wr_en && comp_wr_bank == bank) ? comp_wr_addr : tw_c_wr_addr;
+    assign c_wr_data[bank] = (comp_wr_en && comp_wr_bank == bank) ? comp_wr_data : tw_c_wr_data;
+  end
+
   tmu_sram_c u_c0 (
     .clk     (core_clk),
-    .rd_en   ((comp_rd_en && !comp_rd_bank) || (cr_rd_en && !cr_rd_bank)),
-    .rd_addr ((comp_rd_en && !comp_rd_bank) ? comp_rd_addr : cr_rd_addr),
+    .rd_en   (c_rd_en[0]),
+    .rd_addr (c_rd_addr[0]),
     .rd_data (c_data[0]),
-    .wr_en   ((comp_wr_en && !comp_wr_bank) || tw_c_wr_en[0]),
-    .wr_addr ((comp_wr_en && !comp_wr_bank) ? comp_wr_addr : tw_c_wr_addr),
-    .wr_data ((comp_wr_en && !comp_wr_bank) ? comp_wr_data : tw_c_wr_data)
+    .wr_en   (c_wr_en[0]),
+    .wr_addr (c_wr_addr[0]),
+    .wr_data (c_wr_data[0])
   );
 
   tmu_sram_c u_c1 (
     .clk     (core_clk),
-    .rd_en   ((comp_rd_en && comp_rd_bank) || (cr_rd_en && cr_rd_bank)),
-    .rd_addr ((comp_rd_en && comp_rd_bank) ? comp_rd_addr : cr_rd_addr),
+    .rd_en   (c_rd_en[1]),
+    .rd_addr (c_rd_addr[1]),
     .rd_data (c_data[1]),
-    .wr_en   ((comp_wr_en && comp_wr_bank) || tw_c_wr_en[1]),
-    .wr_addr ((comp_wr_en && comp_wr_bank) ? comp_wr_addr : tw_c_wr_addr),
-    .wr_data ((comp_wr_en && comp_wr_bank) ? comp_wr_data : tw_c_wr_data)
+    .wr_en   (c_wr_en[1]),
+    .wr_addr (c_wr_addr[1]),
+    .wr_data (c_wr_data[1])
   );
 
   // Return the completion unit its word from the bank it read two cycles before
@@ -479,5 +493,9 @@ module tmu
     !(comp_wr_en && tw_c_wr_en[comp_wr_bank]));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(|(a_rd_en & a_wr_en)));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(|(b_rd_en & b_wr_en)));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    !(c_rd_en[0] && c_wr_en[0] && c_rd_addr[0] == c_wr_addr[0]));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    !(c_rd_en[1] && c_wr_en[1] && c_rd_addr[1] == c_wr_addr[1]));
 
 endmodule

@@ -26,7 +26,6 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
-        $error("fakeregfile_128x64: read and write of address %0d at one edge", raddr_in);
       end else begin
         rdata_out <= mem[raddr_in];
       end
