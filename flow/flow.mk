@@ -252,6 +252,7 @@ final-check: $(FINAL_DEF)
 # them, else those of the finish stage.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS =
 LOOP_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef) $(FINAL_DIR)/$(TOP).spef)
 PLANNED_CELLS = 51000
 
@@ -285,7 +286,7 @@ cell-count: $(FINAL_DEF)
 signoff: finish handoff
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in loop-report clock-report vt-mix cell-count final-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -43,8 +43,9 @@ puts [format "Power: %.1f mW of logic, %.1f mW of macros" $logic_power_mw [expr 
 # place the bumps
 # Each rail has bumps on a square pitch, the other rail's offset by half a
 # pitch both ways, and the grid is centred on the block. A bump feeds the
-# M9 straps under its pad. The point on the strap nearest each bump is also
-# written in the form that the sign-off drop check takes as its sources.
+# M9 straps under its pad. Points along each strap under the pad, 4 um
+# apart, are also written in the form that the sign-off drop check takes as
+# its sources, since the pad lands on the straps over its whole width.
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -65,26 +66,29 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   for {set x $x_start} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y $y_start} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       puts $sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad [expr {$net eq "VDD" ? $supply_voltage : 0.0}]]
-      set nearest ""
+      set covered 0
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
-        set point [list [expr {($x0 + $x1) / 2}] [expr {min(max($y, $y0), $y1)}]]
-        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-        if {abs([lindex $point 0] - $x) <= $bump_pad / 2 && abs([lindex $point 1] - $y) <= $bump_pad / 2
-            && ($nearest eq "" || $distance < $best)} {
-          set nearest $point
-          set best $distance
+        set strap_x [expr {($x0 + $x1) / 2}]
+        if {abs($strap_x - $x) > $bump_pad / 2} {
+          continue
+        }
+        foreach offset {-6.0 -2.0 2.0 6.0} {
+          set strap_y [expr {$y + $offset}]
+          if {$strap_y >= $y0 && $strap_y <= $y1} {
+            lappend feeds [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+            incr covered
+          }
         }
       }
-      if {$nearest eq ""} {
+      if {$covered == 0} {
         error "the bump at $x $y has no $net strap under its pad"
       }
-      lappend feeds [format {["M9", %.3f, %.3f]} {*}$nearest]
     }
   }
   close $sources
   puts $points "sources.$net = \[[join $feeds {, }]\]"
-  puts "$net: [llength $feeds] bumps"
+  puts "$net: [llength $feeds] feed points"
 }
 close $points
 

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name LANES -region lane_mesh -power VDD -ground VSS
 
 # build the core grid and the lane grid
-foreach {grid domain pitch} [list core CORE $mesh_pitch lanes LANES [expr {$mesh_pitch / 2}]] {
+foreach {grid domain pitch} [list core CORE $upper_mesh_pitch lanes LANES [expr {$upper_mesh_pitch / 2}]] {
   define_pdn_grid -name $grid -voltage_domains $domain -pins M9
   add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins

@@ -49,6 +49,7 @@ set rail_width 0.018
 set strap_pitch 5.4
 set mesh_pitch 12.0
 set mesh_width 1.6
+set upper_mesh_pitch 8.0
 set m7_width 0.544
 
 # scan
