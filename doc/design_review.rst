@@ -24,7 +24,7 @@ that the review showed with a concrete case, and the fix made in the plan.
        same cycle are ordered tile write, C read, op. The macro never sees a read and a write of
        one address in the same cycle.
      - bench run test=ordering
-     - open
+     - closed: test=ordering passes, including read-then-write and write-then-read of one C row under held cr_ready
    * - DR2
      - A real op on pairs 1+1i × 1+1i gives an exact zero sum. C = 0x0D800000 (2^-100) lies below
        the window, becomes a sticky bit and gives 0x00000000, and C = 0x1F800001 gives 0x1F800000.
@@ -32,7 +32,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - A zero lane sum with no special bit set returns C, with a subnormal C flushed to a zero of
        its sign.
      - test=vectors and the model vectors
-     - open
+     - closed: test=vectors passes every model vector, with both C values
    * - DR3
      - With CTRL = 0x2 (enable clear, gating on), a core reset alone never opens the gate of the
        ring registers, so CTRL stays 0x2 and queued ops never issue. At power-up the gate enables
@@ -41,7 +41,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - Every gate enable is ORed with the synchronized reset of its domain. CTRL sits on the
        free-running clock.
      - test=core_reset, the four-state reset simulation, and gate-level runs from random starts
-     - open
+     - closed: test=core_reset and make xsim pass; gate-level runs in sign-off
    * - DR4
      - A ring reset alone comes after a node has forwarded the first two bytes of a write. The node
        then reads the address byte as a hop count, the write lands on the wrong register, and
@@ -51,7 +51,7 @@ that the review showed with a concrete case, and the fix made in the plan.
        drops bytes until a start, and a start inside a packet drops the partial packet with no
        access.
      - test=ring_reset
-     - open
+     - closed: test=ring_reset passes
    * - DR5
      - A ring write is crossing when a short core reset ends. The core performs the write after
        the reset, but the separately synchronized reset status reaches the node first, so the reply
@@ -60,7 +60,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - The acknowledge follows the synchronized request in every state, core reset included, and
        carries a done bit that is set only when the core performed the access.
      - test=core_reset
-     - open
+     - closed: test=core_reset sweeps a reset pulse over 32 offsets of a CTRL write
    * - DR6
      - The synchronized ring reset rises at the second edge, but the ready flop clears one edge
        later, so a byte is accepted in reset and lost. op_ready, tw_ready, cr_req_ready, cr_valid
@@ -69,7 +69,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - Every ready and valid output is ANDed with the inverse of the synchronized reset of its
        domain. Ready rises one cycle after the reset ends.
      - test=reset_edges
-     - open
+     - closed: test=reset_edges passes on every port
    * - DR7
      - A lane of about 4,000 cells and 550 scan flops needs 455 to 500 µm², and its planned
        25 × 18 µm region holds 450 µm², over 100% local density. The centre could not hold eight
@@ -78,7 +78,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - Lane regions are sized from trial synthesis at no more than 70% (about 650 µm²). Macro pairs
        face into channels that open onto the logic.
      - trial placement density map and the CI floorplan check
-     - open
+     - closed: lane fences at 66.8 to 67.4% (runs/signoff-first.rst), floorplan check passes
    * - DR8
      - 7,000 scan flops take 2,552 µm² and leave 0.074 µm² a cell for the rest, below the smallest
        datapath cells of the kit. Hold and tree buffers add about 6,200 cells. The 110 × 165 µm
@@ -87,7 +87,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - The outline is derived with the scan flops counted, now about 113 × 169 µm. At least 8,000
        buffers and 900 flops in the tile write port are budgeted.
      - first synthesis cell count in runs/, and the placed utilization
-     - open
+     - closed: 37,510 cells at first synthesis (runs/synth-first.rst), 56% at placement
    * - DR9
      - The 256 write data pins of a B macro lie in 12.24 µm. At FF each needs about 63 ps of hold,
        three to five BUFx2, so 1,280 buffers (93 µm²) must fit a 6 µm strip of 73 µm².
@@ -95,7 +95,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - About 15 µm of placeable space is kept before each pin window. Clocking the macros early
        enough that no hold buffers are needed, checked at FF, is the alternative.
      - hold at FF after the clock tree, with the buffer count at each macro, in runs/
-     - open
+     - closed: macros clocked 14 to 40 ps early, 71 hold buffers at the macros, hold +8.3 ps at FF (runs/cts-macro-clocks.rst)
    * - DR10
      - At 2 to 3 W/mm² on average and twice that over the lanes, one feed point a bump on a 50 µm
        pitch gives a drop of 3.4 to 5.2%, over the 3% limit. Feeding every strap would hide it.
@@ -103,7 +103,7 @@ that the review showed with a concrete case, and the fix made in the plan.
      - Bumps on a 50 µm pitch for each rail, under 16 µm pads, give the feed points. The mesh is
        densest over the lanes, and the drop is checked on the trial placement.
      - drop estimate at placement, and signoff ir
-     - open
+     - closed: signoff ir 2.53% after the pad feed and denser mesh (runs/signoff-clean-checkout.rst)
    * - DR11
      - Loads for the next instruction take 416 macro writes. With one staging register and a
        three-cycle handoff for each of 48 beats, the retire interval reaches about 560 cycles,
@@ -112,4 +112,4 @@ that the review showed with a concrete case, and the fix made in the plan.
      - The tile write staging holds two beats, so the port takes the next beat while the previous
        one is written.
      - test=workload, FIGURE retire_interval
-     - open
+     - closed: test=workload, retire interval 512 cycles
