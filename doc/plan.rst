@@ -356,13 +356,41 @@ test=core_reset     core reset alone in mid-traffic, with gating on and enable c
 test=ring_reset     ring reset alone in mid-packet, then a packet right after it ends (DR4)
 test=reset_edges    a transfer on every port at the first edge of each reset and just after (DR6)
 test=ring           every register, forwarding, dropped and stray packets
+test=accumulate     ops accumulating into the C buffer of the op before them
 ==================  ==========================================================================
 
 You run sign-off with ``signoff run signoff/tmu.toml``, against the specification's limits in
-signoff/tmu.limits.toml. Every landing runs the lock, design and bench checks, the flow through
+signoff/tmu.limits.toml. Every landing runs the lock, design, bench, coverage and mutant checks, the flow through
 global placement, the equivalence of its netlist with the RTL and the early checks on the placed
 design. The project's own scripts cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the per-lane loop report, the Vt mix,
 utilization and outline, pin sides, and the floorplan and scan settings of the placed design. Flat
 timing across a hierarchy needs no script, because tmu is the only level. ``make signoff`` rebuilds
 the block from a clean checkout to GDS and runs all of these.
+
+As built
+--------
+
+The estimates above were replaced by these measured figures of the sign-off run signoff-pass
+(runs/signoff-pass.rst). The RTL and the outline are frozen at these figures.
+
+======================================  ============================================
+Figure                                  As built
+======================================  ============================================
+cells at first synthesis                37,510, with 7,766 flops (runs/synth-first.rst)
+die                                     113.40 × 169.02 µm
+core                                    111.24 × 166.86 µm, 1.5 times as tall as wide
+utilization                             57.0% at placement, 58.4% routed
+placed cells                            41,441
+lane fences                             66.8 to 67.4% local density
+scan chains                             16 of 481 or 482 flops on core_clk, 1 of 59 on ring_clk
+setup slack at SS, hold slack at FF     +70.0 ps, +8.3 ps
+accumulate loop slack at SS             +338.1 to +354.1 ps, every lane
+hold buffers in front of the macros     71, with the macros clocked 16 to 59 ps early
+power at the workload                   55.6 mW, 35.2 mW of it in the macros (estimate)
+static drop                             VDD 2.53%, VSS 1.97% at 0.7 V
+======================================  ============================================
+
+The M8 and M9 mesh stands at an 8 µm pitch, and 4 µm over the lanes, and each bump feeds the M9
+straps under its pad at points 4 µm apart. With one feed point a bump and a 12 µm mesh the drop
+read 4.70%, as DR10 foresaw (runs/signoff-clean-checkout.rst).

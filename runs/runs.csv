@@ -9,3 +9,4 @@ signoff-first,signoff,71.0,0,5.9,0,0,6309.5,signoff-first.rst
 signoff-ports-hold,signoff,76.1,0,8.2,0,0,6350.4,signoff-ports-hold.rst
 signoff-final-flow,signoff,76.1,0,8.3,0,0,6361.5,signoff-ports-hold.rst
 signoff-clean-checkout,signoff,76.1,0,8.3,0,0,6361.5,signoff-clean-checkout.rst
+signoff-pass,signoff,70.0,0,8.3,0,0,6366.2,signoff-pass.rst
