@@ -382,11 +382,11 @@ die                                     113.40 × 169.02 µm
 core                                    111.24 × 166.86 µm, 1.5 times as tall as wide
 utilization                             57.0% at placement, 58.4% routed
 placed cells                            41,441
-lane fences                             66.8 to 67.4% local density
+lane fences                             67.7 to 68.0% local density
 scan chains                             16 of 481 or 482 flops on core_clk, 1 of 59 on ring_clk
 setup slack at SS, hold slack at FF     +70.0 ps, +8.3 ps
 accumulate loop slack at SS             +338.1 to +354.1 ps, every lane
-hold buffers in front of the macros     71, with the macros clocked 16 to 59 ps early
+hold buffers in front of the macros     79, with the macros clocked 16 to 59 ps early
 power at the workload                   55.6 mW, 35.2 mW of it in the macros (estimate)
 static drop                             VDD 2.53%, VSS 1.97% at 0.7 V
 ======================================  ============================================
