@@ -77,9 +77,11 @@ ps    340.6  348.0  348.6  351.6  348.1  338.1  352.4  354.1
 What the run leaves out
 -----------------------
 
-* DRC ran on 41 of the die's 204 windows of 10 µm, as the command samples them; the other windows
-  were not checked in this run. 37,893 markers lie in 16 rules that stock blocks break too and are
-  not judged.
+* DRC ran on 41 of the die's 204 windows of 10 µm, as the command samples them. Four more draws
+  on the same GDS (``signoff run --only drc --seed 2`` to ``--seed 5``) passed too, each on 41
+  windows. The draws may overlap, and which windows they covered together was not worked out, so
+  some windows may not have been checked. 37,893 markers lie in 16 rules that stock blocks break too
+  and are not judged.
 * The rtl check proved all but 296 of 24,733 compare points. Those, in the completion unit's
   normalization, rest on 20,000 random cycles, and equiv proved the final netlist equal to the
   synthesized one.
