@@ -5,7 +5,7 @@ Sign-off pass
 folder, after the feed and mesh change and the register-file model change. Synthesis to the hand-off
 views took about 4 minutes, and the sign-off command 25 minutes on 4 threads. The verdict was
 ``SIGNOFF PASS tmu: 27 passed``, and every script of the project passed. The run wrote
-runs/signoff.csv. The lock check, which the clone cannot run because the locked files lie outside
+runs/signoff.csv, and doc/floorplan.png is the picture of its placed floorplan. The lock check, which the clone cannot run because the locked files lie outside
 it, passed separately in the working tree (``signoff run --only lock``).
 
 ::
