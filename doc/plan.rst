@@ -86,8 +86,9 @@ of the element. A product with a NaN operand, or of an infinity and a zero, sets
 product of an infinity and a nonzero value sets the bit of its infinity, whose sign includes the
 negation of the real op. Neither adds to the sum. FP16 subnormal operands read as zero.
 
-C is an FP32 value, and a subnormal C reads as a zero of its own sign. With op bit 6 set, C is not
-read and +0 takes its place. Opcodes 2 and 3 are reserved and have no effect. For opcodes 0 and 1
+C is an FP32 value and is read at its exact value, subnormals included. Only the FP16 operands read
+subnormals as zero, and only a result is flushed (DR12). With op bit 6 set, C is not read and +0
+takes its place. Opcodes 2 and 3 are reserved and have no effect. For opcodes 0 and 1
 the completion unit applies the first rule that matches:
 
 =====  ==================================================================  ==================
@@ -101,8 +102,9 @@ Rule   Condition                                                           Resul
 =====  ==================================================================  ==================
 
 Rule 3 keeps the sign of a zero C and keeps a C far below the grid, which the window would otherwise
-reduce to a sticky bit (DR2). Rule 5 rounds the exact sum + C to nearest, ties to even,
-at 24 significant bits with an unbounded exponent. A rounded magnitude of 2^128 or more gives the
+reduce to a sticky bit (DR2). A subnormal C under rule 3 is a subnormal result, so it becomes a zero
+of its sign. Rule 5 rounds the exact sum + C to nearest, ties to even, at 24 significant bits with
+an unbounded exponent. A rounded magnitude of 2^128 or more gives the
 infinity of its sign and sets the overflow flag. A rounded magnitude below 2^-126 gives a zero of
 its sign and sets no flag. The invalid and overflow flags set the sticky bits of STATUS.
 
@@ -119,14 +121,19 @@ Invalid is raised by any of the following, and a quiet NaN alone raises nothing:
 * C an FP32 signaling NaN, unless op bit 6 is set
 
 Rule 5 adds C to the sum on a window of 138 bits, the grid extended by 26 bits at each end (least
-significant bit 2^-74, sign 2^63). A C with bits below 2^-73 is smaller than 2^-50, while a nonzero
-sum is at least 2^-48, so their total is above 2^-49 and its last kept bit lies at 2^-72 or above.
-The 26 bits below the grid therefore hold the kept bits down to 2^-72, a guard bit at 2^-73 and a
-sticky bit at 2^-74. The bits of C below 2^-73 only tell whether the discarded part is zero, so they
+significant bit 2^-74, sign 2^63). A C with bits below 2^-73, a subnormal C among them, is smaller
+than 2^-50, while a nonzero sum is at least 2^-48, so their total is above 2^-49 and its last kept
+bit lies at 2^-72 or above. The 26 bits below the grid therefore hold the kept bits down to 2^-72, a
+guard bit at 2^-73 and a sticky bit at 2^-74. The bits of C below 2^-73 only tell whether the discarded part is zero, so they
 are ORed into the sticky bit, which takes the sign of C, and the rounded result is that of the exact
 total. A C of 2^63 or more lies above the window. Its neighbouring FP32 values are at least 2^39
 away and the sum is below 2^37, so the sum acts as a sticky bit below C and the result is C. Any
 other C fits the window exactly.
+
+For example, products of 1 and 2^-24 give the lane sum 1 + 2^-24, halfway between two FP32 values.
+With C = 0x00000001 (2^-149) the exact total is just above halfway and rounds to 0x3F800001, and with
+C = 0x80000001 it is just below and rounds to 0x3F800000. With C = +0 it is a tie and rounds to
+0x3F800000.
 
 Memories
 --------
@@ -350,13 +357,15 @@ Run                 Checks
 test=workload       back-to-back instructions on ping-pong tiles with loads in flight,
                     FIGURE retire_interval and FIGURE lanes (DR11)
 test=random         random tiles, both instructions, accumulate and start from zero, two seeds
-test=vectors        every vector of tests/cases, with STATUS against the flags word (DR2)
+test=vectors        every vector of tests/cases, with STATUS against the flags word (DR2, DR12)
 test=ordering       port ordering, back-pressure, reserved encodings, CTRL.enable (DR1)
 test=core_reset     core reset alone in mid-traffic, with gating on and enable clear (DR3, DR5)
 test=ring_reset     ring reset alone in mid-packet, then a packet right after it ends (DR4)
 test=reset_edges    a transfer on every port at the first edge of each reset and just after (DR6)
 test=ring           every register, forwarding, dropped and stray packets
 test=accumulate     ops accumulating into the C buffer of the op before them
+test=ring_events    ring reads and writes of STATUS and ICOUNT swept across the cycle of a flag
+                    event and of a retire (DR13)
 ==================  ==========================================================================
 
 You run sign-off with ``signoff run signoff/tmu.toml``, against the specification's limits in

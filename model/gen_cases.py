@@ -227,6 +227,70 @@ def exact_zero_tiles():
     return a_tile, b_tile, c_tile
 
 
+def c_subnormal_tiles(opcode):
+    # Use B rows 1 + 2i and 2^-12 + 2^-11 i, so that a product of row 1 reaches 2^-24
+    one = Fraction(1)
+    small = Fraction(1, 1 << 12)
+    b_tile = filled(pair(fp16(1), fp16(2)))
+    b_tile[1] = [pair(fp16(small), fp16(2 * small))] * 16
+
+    # Give every row a sum near a tie, as (k, A real, A imag) terms
+    bit24 = Fraction(1, 1 << 24)
+    tie = 1 + bit24
+    tie_odd = 1 + 3 * bit24
+    tie_below = 1 - bit24 / 2
+    if opcode == model.OP_REAL:
+        terms = [
+            ([(0, one, 0), (1, small, 0)], tie),
+            ([(0, one, 0), (1, 3 * small, 0)], tie_odd),
+            ([], 0),
+            ([(0, 0, one / 2), (1, 0, small / 2)], -tie),
+            ([(0, 0, one / 2), (1, 0, 3 * small / 2)], -tie_odd),
+            ([(0, one, one / 2)], 0),
+            ([(1, small, 0)], bit24),
+            ([(0, one, 0), (1, 0, -small / 2)], tie),
+            ([(0, 2, one / 2), (1, small, 0)], tie),
+            ([(1, 0, small / 2)], -bit24),
+            ([(0, one, 0), (1, -small / 2, 0)], tie_below),
+            ([(0, 0, one / 2), (1, small / 2, 0)], -tie_below),
+        ]
+    else:
+        terms = [
+            ([(0, 0, one), (1, 0, small)], tie),
+            ([(0, one / 2, 0), (1, 0, 3 * small)], tie_odd),
+            ([], 0),
+            ([(0, -one / 2, 0), (1, 0, -small)], -tie),
+            ([(0, 0, -one), (1, -3 * small / 2, 0)], -tie_odd),
+            ([(0, one / 2, -one)], 0),
+            ([(1, small / 2, 0)], bit24),
+            ([(0, 0, one), (1, small, -small)], tie),
+            ([(0, one, -one), (1, 0, small)], tie),
+            ([(1, 0, -small)], -bit24),
+            ([(0, one / 2, 0), (1, 0, -small / 2)], tie_below),
+            ([(0, 0, -one), (1, small / 4, 0)], -tie_below),
+        ]
+    a_tile = filled(0)
+    for i, (row_terms, _) in enumerate(terms):
+        for k, real, imag in row_terms:
+            a_tile[i][k] = pair(fp16(real), fp16(imag))
+
+    # Fill the other rows with subnormal operands, which read as zero
+    for i in range(len(terms), 16):
+        a_tile[i] = [pair(SUB16, NEG_SUB16)] * 16
+
+    # Check every row against its intended sum
+    for i, (_, target) in enumerate(terms):
+        assert row_sum(opcode, a_tile[i], b_tile) == target, i
+    for i in range(len(terms), 16):
+        assert row_sum(opcode, a_tile[i], b_tile) == 0, i
+
+    c_columns = [0x00000000, 0x80000000, 0x00000001, 0x80000001, 0x007FFFFF, 0x807FFFFF,
+                 0x00400000, 0x80400000, 0x00000002, 0x80000002, 0x00800000, 0x80800000,
+                 0x00012345, 0x80000100, 0x3F800000, 0xB3800000]
+    c_tile = [list(c_columns) for _ in range(16)]
+    return a_tile, b_tile, c_tile
+
+
 def zero_start_tiles(rng):
     a_tile = random_tile(rng, 10, 20)
     b_tile = random_tile(rng, 10, 20)
@@ -342,6 +406,8 @@ def build_cases():
 
     cases.append(("range_real", model.OP_REAL, *range_tiles()))
     cases.append(("exact_zero_real", model.OP_REAL, *exact_zero_tiles()))
+    cases.append(("c_subnormal_real", model.OP_REAL, *c_subnormal_tiles(model.OP_REAL)))
+    cases.append(("c_subnormal_imag", model.OP_IMAG, *c_subnormal_tiles(model.OP_IMAG)))
 
     rng = random.Random(SEED)
     cases.append(("zero_start_real", ZERO_START | model.OP_REAL, *zero_start_tiles(rng)))

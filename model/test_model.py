@@ -23,7 +23,7 @@ def pair(real, imag):
 
 def value32(word):
     kind, _, value = model.decode_fp32(word)
-    assert kind in ("normal", "zero")
+    assert kind in ("normal", "subnormal", "zero")
     return Fraction(value, 1 << 149)
 
 
@@ -51,7 +51,10 @@ class Decode(unittest.TestCase):
 
     def test_fp32_classes(self):
         self.assertEqual(model.decode_fp32(0x3F800000), ("normal", 0, 1 << 149))
-        self.assertEqual(model.decode_fp32(0x807FFFFF), ("zero", 1, 0))
+        self.assertEqual(model.decode_fp32(0x80000000), ("zero", 1, 0))
+        self.assertEqual(model.decode_fp32(0x00000001), ("subnormal", 0, 1))
+        self.assertEqual(model.decode_fp32(0x807FFFFF), ("subnormal", 1, -0x7FFFFF))
+        self.assertEqual(model.decode_fp32(0x00800000), ("normal", 0, 1 << 23))
         self.assertEqual(model.decode_fp32(0x7FC00000)[0], "qnan")
         self.assertEqual(model.decode_fp32(0xFFA00000)[0], "snan")
         self.assertEqual(model.decode_fp32(0x7F800001)[0], "snan")
@@ -137,6 +140,42 @@ class Completion(unittest.TestCase):
         self.assertEqual(self.finish(-ONE_GRID, 0x3F800000)[0], 0x00000000)
         self.assertEqual(self.finish(ONE_GRID, 0xBF800000)[0], 0x00000000)
         self.assertEqual(self.finish(ONE_GRID, 0x807FFFFF)[0], 0x3F800000)
+
+    def test_subnormal_c(self):
+        tie = ONE_GRID + (1 << 24)
+        tie_odd = ONE_GRID + (3 << 24)
+
+        # Let a subnormal C break the tie of 1 + 2^-24 either way
+        self.assertEqual(self.finish(tie, 0x00000000)[0], 0x3F800000)
+        self.assertEqual(self.finish(tie, 0x00000001)[0], 0x3F800001)
+        self.assertEqual(self.finish(tie, 0x80000001)[0], 0x3F800000)
+        self.assertEqual(self.finish(tie, 0x007FFFFF)[0], 0x3F800001)
+        self.assertEqual(self.finish(tie, 0x807FFFFF)[0], 0x3F800000)
+        self.assertEqual(self.finish(-tie, 0x80000001)[0], 0xBF800001)
+        self.assertEqual(self.finish(-tie, 0x00000001)[0], 0xBF800000)
+
+        # Round the tie of 1 + 2^-23 + 2^-24 up to even, and down just below it
+        self.assertEqual(self.finish(tie_odd, 0x00000000)[0], 0x3F800002)
+        self.assertEqual(self.finish(tie_odd, 0x00000001)[0], 0x3F800002)
+        self.assertEqual(self.finish(tie_odd, 0x80000001)[0], 0x3F800001)
+
+        # Flush a subnormal C that stands alone on a zero sum
+        self.assertEqual(self.finish(0, 0x00000001)[0], 0x00000000)
+        self.assertEqual(self.finish(0, 0x80000001)[0], 0x80000000)
+
+    def test_subnormal_c_tiles(self):
+        # Reach 1 + 2^-24 from 1 x 1 and 2^-12 x 2^-12 through each opcode
+        small = 0x0C00
+        b_tile = [[pair(ONE16, ONE16)] * 16, [pair(small, small)] * 16] + [[0] * 16] * 14
+        c_row = [0x00000001, 0x80000001, 0x00000000, 0x007FFFFF, 0x807FFFFF] + [0] * 11
+        c_tile = [list(c_row) for _ in range(16)]
+        expected = [0x3F800001, 0x3F800000, 0x3F800000, 0x3F800001, 0x3F800000]
+        a_real = [[pair(ONE16, 0), pair(small, 0)] + [0] * 14 for _ in range(16)]
+        a_imag = [[pair(0, ONE16), pair(0, small)] + [0] * 14 for _ in range(16)]
+        for opcode, a_tile in ((model.OP_REAL, a_real), (model.OP_IMAG, a_imag)):
+            c_new, invalid, overflow = model.tile_op(opcode, a_tile, b_tile, c_tile)
+            self.assertEqual(c_new[7][:5], expected, opcode)
+            self.assertFalse(invalid or overflow)
 
     def test_special_results(self):
         qnan = model.QNAN32
@@ -231,6 +270,20 @@ class Vectors(unittest.TestCase):
         row = [element(words, "expected", 0, j) for j in range(4)]
         self.assertEqual(row, [0x0D800000, 0x1F800001, 0x80000000, 0x00000000])
         self.assertEqual(element(words, "expected", 4, 1), 0x1F800001)
+
+        expected = {(0, 0): 0x3F800000, (0, 1): 0x3F800000, (0, 2): 0x3F800001,
+                    (0, 3): 0x3F800000, (0, 4): 0x3F800001, (0, 5): 0x3F800000,
+                    (0, 14): 0x40000000, (0, 15): 0x3F800000, (1, 0): 0x3F800002,
+                    (1, 2): 0x3F800002, (1, 3): 0x3F800001, (2, 1): 0x80000000,
+                    (2, 2): 0x00000000, (2, 3): 0x80000000, (2, 10): 0x00800000,
+                    (3, 0): 0xBF800000, (3, 2): 0xBF800000, (3, 3): 0xBF800001,
+                    (6, 2): 0x33800000, (10, 0): 0x3F800000, (10, 2): 0x3F800000,
+                    (10, 3): 0x3F7FFFFF, (11, 2): 0xBF7FFFFF, (11, 3): 0xBF800000,
+                    (12, 13): 0x80000000}
+        for name in ("c_subnormal_real", "c_subnormal_imag"):
+            _, words = read_case(name)
+            for (i, j), word in expected.items():
+                self.assertEqual(element(words, "expected", i, j), word, (name, i, j))
 
         _, words = read_case("special_real")
         self.assertEqual(element(words, "expected", 0, 0), 0x41000000)

@@ -137,8 +137,10 @@ def decode_fp32(word):
         return "inf", sign, 0
     if exponent == 255:
         return ("qnan" if mantissa & 0x400000 else "snan"), sign, 0
-    if exponent == 0:
+    if exponent == 0 and mantissa == 0:
         return "zero", sign, 0
+    if exponent == 0:
+        return "subnormal", sign, -mantissa if sign else mantissa
     magnitude = (0x800000 + mantissa) << (exponent - 1)
     return "normal", sign, -magnitude if sign else magnitude
 
@@ -165,12 +167,14 @@ def complete(sum_int, nan, pinf, ninf, invalid, c_word, zero_start):
 
     # Return C itself on a zero sum, which keeps -0. The hardware must not add
     # such a C on its window either, where a C far below the grid would round away.
+    # A subnormal C is then a subnormal result and flushes to a zero of its sign.
     if sum_int == 0:
-        if kind == "zero":
+        if kind in ("zero", "subnormal"):
             return c_sign << 31, invalid, False
         return c_word, invalid, False
 
-    # Add exactly in units of 2^-149, where the grid LSB 2^-48 is 2^101 units
+    # Add exactly in units of 2^-149, where the grid LSB 2^-48 is 2^101 units and
+    # a subnormal C counts at its own value
     exact = (sum_int << 101) + c_value
     if exact == 0:
         return 0, invalid, False

@@ -184,6 +184,7 @@ module tmu_complete
   logic [7:0]  c_exponent;
   logic        c_exponent_max;
   logic        c_normal;
+  logic        c_subnormal_kept;
   logic        c_fraction_zero;
   logic        c_nan;
   logic        c_inf;
@@ -196,7 +197,11 @@ module tmu_complete
   assign c_fraction_zero = ~|c_word[22:0];
   assign c_nan = c_exponent_max & ~c_fraction_zero;
   assign c_inf = c_exponent_max & c_fraction_zero;
-  assign c_significand = {c_normal, c_word[22:0] & {23{c_normal}}};
+
+  // Keep a subnormal C beside a nonzero sum, where it can only reach the sticky bit. Alone on a zero
+  // sum it is a subnormal result and flushes.
+  assign c_subnormal_kept = ~|c_exponent & ~sum_zero_s2;
+  assign c_significand = {c_normal, c_word[22:0] & {23{c_normal | c_subnormal_kept}}};
 
   // Pass C alone on a zero sum, and on a C of 2^63 or more, which no sum can move
   logic       c_alone;

@@ -13,6 +13,7 @@ package tmu_ref_pkg;
 
   typedef enum logic [2:0] {
     KIND_ZERO,
+    KIND_SUBNORMAL,
     KIND_NORMAL,
     KIND_INF,
     KIND_QNAN,
@@ -52,15 +53,17 @@ package tmu_ref_pkg;
     return KIND_NORMAL;
   endfunction
 
-  // classify an FP32 value, subnormals as zero
+  // classify an FP32 value
   function automatic kind_t single_kind(input logic [31:0] single);
     /* verilator no_inline_task */
     logic [7:0] exponent;
     logic [22:0] mantissa;
     exponent = single[30:23];
     mantissa = single[22:0];
-    if (exponent == 8'd0)
+    if (exponent == 8'd0 && mantissa == 23'd0)
       return KIND_ZERO;
+    if (exponent == 8'd0)
+      return KIND_SUBNORMAL;
     if (exponent == 8'd255 && mantissa == 23'd0)
       return KIND_INF;
     if (exponent == 8'd255)
@@ -228,14 +231,19 @@ package tmu_ref_pkg;
       return result;
     end
 
-    // keep C itself on an exact zero sum
+    // keep C itself on an exact zero sum, flushing a subnormal C
     if (lane.sum == '0) begin
-      result.word = (c_kind == KIND_ZERO) ? {c_word[31], 31'd0} : c_word;
+      if (c_kind == KIND_ZERO || c_kind == KIND_SUBNORMAL)
+        result.word = {c_word[31], 31'd0};
+      else
+        result.word = c_word;
       return result;
     end
 
-    // add exactly and round
+    // add exactly and round, with a subnormal C at its own value
     c_value = '0;
+    if (c_kind == KIND_SUBNORMAL)
+      c_value = exact_t'(c_word[22:0]);
     if (c_kind == KIND_NORMAL)
       c_value = exact_t'({1'b1, c_word[22:0]}) <<< (int'(c_word[30:23]) - 1);
     if (c_word[31])
