@@ -68,7 +68,8 @@
       "+test=ring_reset",
       "+test=reset_edges",
       "+test=ring",
-      "+test=accumulate"
+      "+test=accumulate",
+      "+test=ring_events"
     ]
   },
   "spec": "doc/plan.rst",

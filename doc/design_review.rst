@@ -1,8 +1,9 @@
 Entiat-TMU design review
 ========================
 
-The plan was reviewed against the requirements before design work began. The table gives each fault
-that the review showed with a concrete case, and the fix made in the plan.
+The plan was reviewed against the requirements before design work began, and again after the first
+full pass, which added DR12 and DR13. The table gives each fault that a review showed with a
+concrete case, and the fix made in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +114,30 @@ that the review showed with a concrete case, and the fix made in the plan.
        one is written.
      - test=workload, FIGURE retire_interval
      - closed: test=workload, retire interval 512 cycles
+   * - DR12
+     - A real op has the products 1 × 1 and 2^-12 × 2^-12, so its lane sum 1 + 2^-24 lies halfway
+       between two FP32 values, and C = 0x00000001 (2^-149). The exact total is just above halfway
+       and rounds to 0x3F800001. The plan read a subnormal C as zero, saw a tie and gave
+       0x3F800000. The requirements read only FP16 subnormals as zero and flush only results.
+     - medium
+     - C keeps its exact value, subnormals included. Beside a nonzero sum a subnormal C reaches
+       only the sticky bit, which keeps its sign. Alone on a zero sum it is a subnormal result and
+       becomes a zero of its sign.
+     - model unit tests, test=vectors with the subnormal C vectors
+     - closed: the completion unit keeps a subnormal C, and test=vectors passes the subnormal C
+       vectors, where the earlier rule fails 43 elements
+   * - DR13
+     - STATUS.invalid is set, and a ring write of 1 that clears it takes effect in the core cycle
+       in which a new invalid element is reported. If the clear wins, the new event is lost. A
+       write of 0 to ICOUNT in a retire cycle may leave 0 or 1, and the bench and the RTL can
+       disagree. The ring is asynchronous, so ordinary ring tests seldom hit that cycle.
+     - medium
+     - The interface specification orders the events of an access cycle. A set wins over a clear
+       in the same cycle. An ICOUNT write in a retire cycle stores the written value, the retire
+       being counted before the write, because a count is started by writing ICOUNT and that
+       instruction was issued before the write. A read returns the value from before the cycle.
+     - test=ring_events, which sweeps the op against a fixed ring packet and pairs each write
+       with a read of the same timing
+     - closed: the RTL already gave these priorities, and test=ring_events passes with the event
+       and the access in one cycle for both registers. RTL copies in which the clear wins, or the
+       write stores the value plus one, fail it

@@ -200,9 +200,16 @@ Address   Register  Bits                                Access        Reset
 3         none      reads 0, writes ignored, done set
 ========  ========  ==================================  ============  ==========
 
-Bits not listed read as 0. A flag that is set in the same cycle as a write clears it stays set. A
-write to ICOUNT in the same cycle as a retire takes the written value, and that retire is not
-counted. Clearing CTRL.clock-gate enable holds every clock gate of the block open.
+Bits not listed read as 0. Clearing CTRL.clock-gate enable holds every clock gate of the block open.
+
+Each access is performed in one core_clk cycle. That cycle depends only on when the packet arrives,
+not on whether it reads or writes. A read returns the register as it stood before the cycle's flag
+events and retire. A write is combined with the events of its cycle as follows:
+
+* A flag that is set in the same cycle as a write that clears it stays set, so no event is lost.
+* A write to ICOUNT in the cycle of a retire stores the written value. The retire is counted before
+  the write, because you start a count by writing ICOUNT and the instruction that retires in that
+  cycle was issued before the write.
 
 STATUS.invalid is set when an element raises invalid and STATUS.overflow when a finite element
 rounds to infinity (see the Entiat-TMU plan, section Arithmetic).

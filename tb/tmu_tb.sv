@@ -14,6 +14,7 @@ module tmu_tb;
   localparam int NO_REGISTER = 3;
   localparam int INSTRUCTION_CYCLES = 16 * 256 / LANES;
   localparam int RETIRE_LIMIT = INSTRUCTION_CYCLES + 8;
+  localparam longint RING_PERIOD_PS = 5000;
 
   // run settings
   string test_name = "workload";
@@ -40,7 +41,7 @@ module tmu_tb;
   // or sample point on the 1 ps grid.
   initial begin
     #0.714;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_PS / 2000.0) ring_clk = ~ring_clk;
   end
 
   // pins
@@ -1086,11 +1087,11 @@ module tmu_tb;
     tile_t c_tile;
 
     names = '{"special_real", "special_imag", "rounding_real", "rounding_imag", "range_real",
-              "exact_zero_real", "zero_start_real", "zero_start_imag", "random_real_0",
-              "random_real_1", "random_real_2", "random_imag_0", "random_imag_1",
-              "random_imag_2", "opcode_real", "opcode_imag", "invalid_inf_zero",
-              "invalid_inf_inf", "invalid_c_inf", "invalid_c_snan", "invalid_snan_b",
-              "quiet_nan_real", "reserved_op2", "reserved_op3"};
+              "exact_zero_real", "c_subnormal_real", "c_subnormal_imag", "zero_start_real",
+              "zero_start_imag", "random_real_0", "random_real_1", "random_real_2",
+              "random_imag_0", "random_imag_1", "random_imag_2", "opcode_real", "opcode_imag",
+              "invalid_inf_zero", "invalid_inf_inf", "invalid_c_inf", "invalid_c_snan",
+              "invalid_snan_b", "quiet_nan_real", "reserved_op2", "reserved_op3"};
     agreed = 0;
 
     // check the bench reference on every vector first
@@ -2017,6 +2018,272 @@ module tmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Ring accesses against the events of their core cycle
+
+  // Every trial waits for the clocks to realign, so the run fails if that takes longer than this.
+  localparam longint LONGEST_PHASE_PS = 4_000_000;
+  localparam int FIRST_D = 2;
+  localparam logic [31:0] COUNT_START = 32'h0000_1000;
+
+  // real op on A0 and B0 slot 0, from zero into C1
+  localparam logic [31:0] EVENT_OP = 32'h0000_0060;
+
+  longint core_period_ps;
+  longint phase_ps;
+  int ring_arrival [int];
+
+  // Go through a real variable, because Verilator rounds $realtime to whole nanoseconds inside
+  // a cast.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic longint common_multiple(input longint a, input longint b);
+    longint x;
+    longint y;
+    longint rest;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      rest = x % y;
+      x = y;
+      y = rest;
+    end
+    return a / x * b;
+  endfunction
+
+  // A trial starts a quarter core period after a rising edge, at a time where both clocks
+  // stand at the same phase as in every other trial.
+  task automatic wait_trial_start();
+    longint start_ps;
+    start_ps = core_period_ps / 2 + core_period_ps / 4;
+    start_ps += ((now_ps() - start_ps) / phase_ps + 1) * phase_ps;
+    #((start_ps - now_ps()) / 1000.0);
+    check(now_ps() == start_ps, $sformatf("trial started at %0d ps, not %0d ps", now_ps(),
+                                          start_ps));
+  endtask
+
+  // Offer the op at the d-th core edge and the access at the k-th ring edge after the start,
+  // then return the reply and the register once the op has retired.
+  task automatic event_trial(input int address, input bit write, input logic [31:0] data,
+                             input int k, input int d, output logic [31:0] reply_value,
+                             output logic [31:0] final_value);
+    packet_t request;
+    packet_t reply;
+    bit done;
+    int op_id;
+    int start_cycle;
+    int start_ring_cycle;
+    int arrival;
+
+    wait_trial_start();
+    start_cycle = core_cycle;
+    start_ring_cycle = ring_cycle;
+    request = access_packet(write, address, data, 4'b0000, 1'b0);
+    fork
+      begin
+        repeat (d - 1) @(posedge core_clk);
+        op_id = push_op(EVENT_OP);
+      end
+      begin
+        repeat (k) @(posedge ring_clk);
+        push_packet(request);
+      end
+    join
+    receive_packet(reply, "event trial access");
+    check_reply(request, reply, done, reply_value);
+    check(done, $sformatf("event trial access at K %0d, d %0d not done", k, d));
+
+    // check that the trial ran as timed
+    wait_accepted(op_id, "event trial op");
+    check(accept_cycle[op_id] == start_cycle + d,
+          $sformatf("event trial op accepted at edge %0d, offered at edge %0d",
+                    accept_cycle[op_id] - start_cycle, d));
+    arrival = ring_in_last_cycle - start_ring_cycle;
+    if (!ring_arrival.exists(k))
+      ring_arrival[k] = arrival;
+    check(arrival == ring_arrival[k],
+          $sformatf("packet at K %0d arrived at ring edge %0d, before at %0d", k, arrival,
+                    ring_arrival[k]));
+
+    // wait for the retire through the op's C bank, which also checks the invalid element
+    void'(push_cr(EVENT_OP[5], 15));
+    wait_rows();
+    reg_read(address, final_value);
+  endtask
+
+  // Read STATUS or ICOUNT in a trial and tell whether the event came before the access
+  task automatic event_read(input int address, input int k, input int d, output bit event_first,
+                            output logic [31:0] reply_value, output logic [31:0] final_value);
+    logic [31:0] count;
+    if (address == STATUS)
+      reg_write(STATUS, 32'h1);
+    count = icount_expect;
+    event_trial(address, 1'b0, 32'h0, k, d, reply_value, final_value);
+    if (address == STATUS) begin
+      event_first = reply_value[0];
+      check(reply_value[31:1] == '0, $sformatf("STATUS read %h in a trial", reply_value));
+      check(final_value === 32'h1, $sformatf("STATUS %h after an event trial", final_value));
+    end else begin
+      event_first = reply_value === count + 1;
+      check(reply_value === count || event_first,
+            $sformatf("ICOUNT read %h in a trial, expected %h or %h", reply_value, count,
+                      count + 1));
+      check(final_value === count + 1,
+            $sformatf("ICOUNT %h after an event trial, expected %h", final_value, count + 1));
+    end
+    if (address == ICOUNT)
+      icount_expect = final_value;
+  endtask
+
+  task automatic search_read(input int address, input string name, input int k,
+                             output bit event_first);
+    logic [31:0] reply_value;
+    logic [31:0] final_value;
+    string order;
+    event_read(address, k, FIRST_D, event_first, reply_value, final_value);
+    order = "not before";
+    if (event_first)
+      order = "before";
+    $display("ring events: %s search, K %0d d %0d  read %h (%s)", name, k, FIRST_D, reply_value,
+             order);
+  endtask
+
+  // Find the smallest K at which the read at FIRST_D sees the event before the access
+  task automatic find_offset(input int address, input string name, output int k);
+    int k_low;
+    int k_high;
+    int k_middle;
+    bit event_first;
+
+    // bracket K between an access at once and one three instruction lengths later
+    k_low = 0;
+    k_high = int'((3 * INSTRUCTION_CYCLES * core_period_ps) / RING_PERIOD_PS);
+    k = -1;
+    search_read(address, name, k_low, event_first);
+    if (event_first) begin
+      fail($sformatf("%s event before an access at K %0d", name, k_low));
+      return;
+    end
+    search_read(address, name, k_high, event_first);
+    if (!event_first) begin
+      fail($sformatf("%s event not before an access at K %0d", name, k_high));
+      return;
+    end
+
+    // halve the interval with read trials
+    while (k_high - k_low > 1) begin
+      k_middle = (k_low + k_high) / 2;
+      search_read(address, name, k_middle, event_first);
+      if (event_first)
+        k_high = k_middle;
+      else
+        k_low = k_middle;
+    end
+    k = k_high;
+  endtask
+
+  // Pair a read and a write trial at each d and find the d where event and access share a cycle
+  task automatic sweep_events(input int address, input string name, input int k);
+    int last_d;
+    int coincident_d;
+    int changes;
+    bit event_first;
+    bit previous_first;
+    bit start_first;
+    logic [31:0] read_value;
+    logic [31:0] reply_value;
+    logic [31:0] final_value;
+    logic [31:0] written;
+    logic [31:0] expected;
+    string order;
+
+    last_d = FIRST_D + int'((RING_PERIOD_PS + core_period_ps - 1) / core_period_ps) + 1;
+    coincident_d = -1;
+    changes = 0;
+    previous_first = 1'b0;
+    start_first = 1'b0;
+    $display("ring events: %s sweep at K %0d, d %0d to %0d", name, k, FIRST_D - 1, last_d);
+    for (int d = FIRST_D - 1; d <= last_d; d++) begin
+      event_read(address, k, d, event_first, read_value, final_value);
+      if (d == FIRST_D - 1) begin
+        start_first = event_first;
+      end else if (event_first != previous_first) begin
+        changes++;
+        if (!event_first && coincident_d < 0)
+          coincident_d = d;
+      end
+      order = event_first ? "before" : (d == coincident_d ? "same cycle" : "after");
+
+      // repeat the trial with a write
+      if (address == STATUS) begin
+        written = 32'h1;
+        expected = event_first ? 32'h0 : 32'h1;
+      end else begin
+        written = 32'h7000_0000 + 32'(d) * 32'h100;
+        expected = (order == "after") ? written + 1 : written;
+      end
+      event_trial(address, 1'b1, written, k, d, reply_value, final_value);
+      $display("ring events: %s d %0d  read %h (%s)  write %h  final %h  expected %h", name, d,
+               read_value, order, written, final_value, expected);
+      check(final_value === expected,
+            $sformatf("%s %h after a write at d %0d (event %s), expected %h", name,
+                      final_value, d, order, expected));
+      if (address == STATUS)
+        status_expect = final_value[1:0];
+      else
+        icount_expect = final_value;
+      previous_first = event_first;
+    end
+
+    // check one change from before to not before
+    check(start_first && changes == 1 && !previous_first,
+          $sformatf("%s reads did not change once from before to not before over d %0d to %0d",
+                    name, FIRST_D - 1, last_d));
+    if (coincident_d >= 0)
+      $display("ring events: %s event and access share a core cycle at K %0d, d %0d", name, k,
+               coincident_d);
+  endtask
+
+  task automatic test_ring_events();
+    tile_t a_tile;
+    tile_t b_tile;
+    int k;
+
+    core_period_ps = 2 * longint'(period_ns * 500.0);
+    phase_ps = common_multiple(core_period_ps, RING_PERIOD_PS);
+    $display("ring events: core_clk %0d ps, ring_clk %0d ps, in phase every %0d ps",
+             core_period_ps, RING_PERIOD_PS, phase_ps);
+    if (phase_ps > LONGEST_PHASE_PS) begin
+      fail($sformatf("clocks realign every %0d ps, over the %0d ps that the trials allow",
+                     phase_ps, LONGEST_PHASE_PS));
+      return;
+    end
+
+    // Raise invalid in element (15, 15) alone, which is in the last column group computed.
+    a_tile = filled(32'h3800_3C00);
+    a_tile[15][31:0] = 32'h3800_7C00;
+    b_tile = filled(32'h3C00_3C00);
+    b_tile[0][32*15 +: 32] = 32'h3C00_0000;
+    load_a(EVENT_OP[2], a_tile);
+    load_b(EVENT_OP[3], EVENT_OP[4], b_tile);
+    reg_write(ICOUNT, COUNT_START);
+    settle("ring events load");
+
+    $display("ring events: ICOUNT against the retire");
+    find_offset(ICOUNT, "ICOUNT", k);
+    if (k >= 0)
+      sweep_events(ICOUNT, "ICOUNT", k);
+    $display("ring events: STATUS.invalid against its flag event");
+    find_offset(STATUS, "STATUS", k);
+    if (k >= 0)
+      sweep_events(STATUS, "STATUS", k);
+    settle("ring events");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2037,6 +2304,7 @@ module tmu_tb;
       "ring_reset": test_ring_reset();
       "reset_edges": test_reset_edges();
       "ring": test_ring();
+      "ring_events": test_ring_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2060,7 +2328,7 @@ module tmu_tb;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     case (name)
-      "vectors": watchdog_us = 300.0;
+      "vectors", "ring_events": watchdog_us = 300.0;
       "ordering": watchdog_us = 120.0;
       "core_reset": watchdog_us = 80.0;
       "random", "ring": watchdog_us = 60.0;
