@@ -190,15 +190,15 @@ While the node holds a packet, ring_in_ready is low, so the ring stalls while an
 clock boundary. A byte with start high always begins a new packet: a partial packet is dropped with
 no access and nothing sent on. Bytes that arrive with start low when no packet is open are dropped.
 
-========  ========  ==================================  ============  ==========
-Address   Register  Bits                                Access        Reset
-========  ========  ==================================  ============  ==========
-0         CTRL      0 enable, 1 clock-gate enable       read, write   0x00000003
-1         STATUS    0 sticky invalid, 1 sticky overflow read, write 1  0x00000000
-                                                        to clear
-2         ICOUNT    31:0 instructions retired           read, write   0x00000000
+========  ========  ===================================  ============  ==========
+Address   Register  Bits                                 Access        Reset
+========  ========  ===================================  ============  ==========
+0         CTRL      0 enable, 1 clock-gate enable        read, write   0x00000003
+1         STATUS    0 sticky invalid, 1 sticky overflow  read, write   0x00000000
+                                                         1 to clear
+2         ICOUNT    31:0 instructions retired            read, write   0x00000000
 3         none      reads 0, writes ignored, done set
-========  ========  ==================================  ============  ==========
+========  ========  ===================================  ============  ==========
 
 Bits not listed read as 0. Clearing CTRL.clock-gate enable holds every clock gate of the block open.
 

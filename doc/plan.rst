@@ -380,8 +380,9 @@ the block from a clean checkout to GDS and runs all of these.
 As built
 --------
 
-The estimates above were replaced by these measured figures of the sign-off run signoff-pass
-(runs/signoff-pass.rst). The RTL and the outline are frozen at these figures.
+The estimates above were replaced by these measured figures of the sign-off run
+signoff-subnormal-c (runs/signoff-subnormal-c.rst). The outline is frozen at these figures, and the
+RTL has changed only for DR12 since it was frozen.
 
 ======================================  ============================================
 Figure                                  As built
@@ -389,15 +390,15 @@ Figure                                  As built
 cells at first synthesis                37,510, with 7,766 flops (runs/synth-first.rst)
 die                                     113.40 × 169.02 µm
 core                                    111.24 × 166.86 µm, 1.5 times as tall as wide
-utilization                             57.0% at placement, 58.4% routed
-placed cells                            41,441
+utilization                             57.0% at placement, 58.5% routed
+placed cells                            41,880
 lane fences                             67.7 to 68.0% local density
 scan chains                             16 of 481 or 482 flops on core_clk, 1 of 59 on ring_clk
-setup slack at SS, hold slack at FF     +70.0 ps, +8.3 ps
-accumulate loop slack at SS             +338.1 to +354.1 ps, every lane
-hold buffers in front of the macros     79, with the macros clocked 16 to 59 ps early
-power at the workload                   55.6 mW, 35.2 mW of it in the macros (estimate)
-static drop                             VDD 2.53%, VSS 1.97% at 0.7 V
+setup slack at SS, hold slack at FF     +75.3 ps, +7.7 ps
+accumulate loop slack at SS             +325.3 to +369.8 ps, every lane
+hold buffers in front of the macros     60, with the macros clocked 23 to 60 ps early
+power at the workload                   55.7 mW, 35.2 mW of it in the macros (estimate)
+static drop                             VDD 2.52%, VSS 1.97% at 0.7 V
 ======================================  ============================================
 
 The M8 and M9 mesh stands at an 8 µm pitch, and 4 µm over the lanes, and each bump feeds the M9

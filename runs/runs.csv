@@ -10,3 +10,4 @@ signoff-ports-hold,signoff,76.1,0,8.2,0,0,6350.4,signoff-ports-hold.rst
 signoff-final-flow,signoff,76.1,0,8.3,0,0,6361.5,signoff-ports-hold.rst
 signoff-clean-checkout,signoff,76.1,0,8.3,0,0,6361.5,signoff-clean-checkout.rst
 signoff-pass,signoff,70.0,0,8.3,0,0,6366.2,signoff-pass.rst
+signoff-subnormal-c,signoff,75.3,0,7.7,0,0,6383.3,signoff-subnormal-c.rst
