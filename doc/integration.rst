@@ -51,8 +51,9 @@ Power
 
 VDD and VSS are the M9 straps of the block's mesh, at an 8 µm pitch and 4 µm over the lanes. The
 block was signed off with bumps on a 50 µm pitch for each rail, the rails interleaved, each landing
-on the M9 straps under a 16 µm pad. At the sustained workload it draws 55.6 mW, of which 35.2 mW is
-the macros' estimate, and the static drop is 2.53% on VDD and 1.97% on VSS at 0.7 V. A bump grid
+on the M9 straps under a 16 µm pad. At the sustained workload it draws 55.7 mW, of which 35.2 mW is
+the macros' estimate, and the static drop is 2.52% on VDD and 1.97% on VSS at 0.7 V (run
+signoff-subnormal-c, as are the figures below). A bump grid
 that leaves a corner of the block farther from its bumps than that arrangement raises the drop, and
 the core's own drop adds to the block's.
 
@@ -62,18 +63,18 @@ Clocks and timing
 =====================================  ============================================
 Figure                                 Value
 =====================================  ============================================
-core_clk insertion delay, SS and FF    196.6 ps and 123.6 ps to the registers
-core_clk skew at SS                    17.7 ps over 7,707 registers
-ring_clk insertion delay, SS           108.2 ps over 59 registers
-macro clocks                           16 to 59 ps ahead of the registers at SS
-setup slack, SS                        +70.0 ps
-hold slack, FF                         +8.3 ps
+core_clk insertion delay, SS and FF    192.9 ps and 121.1 ps to the registers, mean
+core_clk skew at SS                    17.9 ps over 7,707 registers
+ring_clk insertion delay, SS           109.6 ps over 59 registers, mean
+macro clocks                           23 to 60 ps ahead of the registers at SS
+setup slack, SS                        +75.3 ps
+hold slack, FF                         +7.7 ps
 =====================================  ============================================
 
 The port budgets are the specification's: 530 ps for the op port, 590 ps for the tile write port,
 470 ps for the C read port and 2.5 ns for the ring, counted from the mean clock arrival at the
 port registers. Every data port has one buffer between the pin and its register. Hold has only
-8.3 ps of margin at FF, so time the block flat with the core, or with its FF view, before you fix
+7.7 ps of margin at FF, so time the block flat with the core, or with its FF view, before you fix
 the core's own hold.
 
 core_rst_n and ring_rst_n are asynchronous and pass two-flop synchronizers inside the block. Both
