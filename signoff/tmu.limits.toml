@@ -101,3 +101,8 @@ load_ff = 5
 figure = "retire_overhead_cycles"
 value = "bench_retire_interval - 4096 / bench_lanes"
 max = 8
+
+# outline fixed at RTL freeze, 113.40 x 169.02 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19167
