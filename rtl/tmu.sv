@@ -486,16 +486,26 @@ module tmu
     .busy         (complete_busy)
   );
 
+  // Hold the assertions off until the reset has acted once, since the state before it is unknown.
+  // Nothing reads this flag but the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The scoreboard keeps the completion unit and the ports on different C banks
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(comp_rd_en && cr_rd_en && comp_rd_bank == cr_rd_bank));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(comp_wr_en && tw_c_wr_en[comp_wr_bank]));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(|(a_rd_en & a_wr_en)));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(|(b_rd_en & b_wr_en)));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen) !(|(a_rd_en & a_wr_en)));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen) !(|(b_rd_en & b_wr_en)));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(c_rd_en[0] && c_wr_en[0] && c_rd_addr[0] == c_wr_addr[0]));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(c_rd_en[1] && c_wr_en[1] && c_rd_addr[1] == c_wr_addr[1]));
 
 endmodule

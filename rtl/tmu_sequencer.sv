@@ -345,8 +345,18 @@ module tmu_sequencer
 
   assign grp_valid = grp_pipe[GRP_DELAY-1];
 
+  // Hold the assertions off until the reset has acted once, since the state before it is unknown.
+  // Nothing reads this flag but the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The previous instruction retires long before the next one finishes its reads
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_last |-> !cp_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) retire |-> cp_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_last |-> !cp_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) retire |-> cp_valid);
 
 endmodule
