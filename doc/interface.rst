@@ -214,6 +214,44 @@ events and retire. A write is combined with the events of its cycle as follows:
 STATUS.invalid is set when an element raises invalid and STATUS.overflow when a finite element
 rounds to infinity (see the Entiat-TMU plan, section Arithmetic).
 
+Clock gates and macro enables
+-----------------------------
+
+The block has 13 clock gates on core_clk: one for each of the eight lanes, and one each for the
+operand feeder, the completion unit, the tile write staging, the C read staging and the ring
+registers. CTRL and the op queue sit on the free-running clock. ring_clk has no gate. Each gate
+passes a rising edge of core_clk when its enable was high in the cycle before that edge.
+
+With CTRL.clock-gate enable set (its reset value), scan_en low and the core reset low:
+
+* G1. The eight lane gates pass the same edges.
+* G2. The feeder gate passes one edge for each cycle in which an instruction reads A and B: 512
+  edges for each instruction with opcode 0 or 1, and none for an op with a reserved opcode.
+* G3. Once the block has accepted no op, no tile-write beat, no C read request and no ring packet
+  for 4,096 core_clk cycles, no gate passes an edge until it accepts the next one. The 4,096 cycles
+  cover the four instructions that the queue, the reads and the completion unit can hold (4 × 512
+  cycles) with the staged transfers behind them.
+
+With CTRL.clock-gate enable clear, every gate passes every edge. In shift, scan_en opens every gate.
+During a core reset every gate is open, so the reset reaches the registers behind it.
+
+The six macros are A0, A1 (fakeram7_256x32), B0, B1 (fakeram7_64x256) and C0, C1
+(fakeregfile_128x64). Whatever CTRL.clock-gate enable is, and outside a core reset:
+
+* M1. An instruction with opcode 0 or 1 enables its A macro (a_bank) and its B macro (b_bank) for
+  read in the same 512 consecutive cycles, and neither macro of the other bank on its behalf.
+* M2. An instruction with opcode 0 or 1 reads its C macro (c_bank) 128 times, or not at all with
+  zero set, and writes it 128 times, once for each word of two elements.
+* M3. A tile-write beat writes its macro as many times as the table under Tile writes gives: 16
+  words for A, 2 for B, 8 for C and none for buffers 6 and 7. A C read request reads its C macro 8
+  times.
+* M4. A macro is enabled for read or write in no other cycle. Over any stretch that begins and ends
+  with the block idle as in G3, with no core reset inside it, each macro's read and write cycles
+  number exactly what M1 to M3 give for the transfers accepted in that stretch, and an op with a
+  reserved opcode adds nothing.
+
+A core reset ends whatever was in flight, so these counts hold between core resets.
+
 Resets
 ------
 
