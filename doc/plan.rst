@@ -401,6 +401,14 @@ power at the workload                   55.7 mW, 35.2 mW of it in the macros (es
 static drop                             VDD 2.52%, VSS 1.97% at 0.7 V
 ======================================  ============================================
 
+The planned size is corrected to the measured 41,880 placed cells. The 51,000 of the requirements
+and of the Floorplan table were an estimate made before any synthesis, and the block already has
+eight lanes, the largest lane count that the specification allows. The difference lies in the
+lanes: first synthesis mapped the eight of them into 24,480 cells against the 32,000 assumed
+(runs/synth-first.rst), while the other units came out near their estimates. No logic was added or
+removed for size. The Floorplan table stays as the record of what was assumed, and the cell-count
+check still holds the block to the 51,000 of the estimate, as its ceiling.
+
 The M8 and M9 mesh stands at an 8 µm pitch, and 4 µm over the lanes, and each bump feeds the M9
 straps under its pad at points 4 µm apart. With one feed point a bump and a 12 µm mesh the drop
 read 4.70%, as DR10 foresaw (runs/signoff-clean-checkout.rst).
