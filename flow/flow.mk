@@ -9,6 +9,9 @@ REGION_DIR = $(BUILD)/$(TOP)/regions
 DROP_DIR = $(BUILD)/$(TOP)/drop
 CHECK_DIR = $(BUILD)/$(TOP)/check
 LAYOUT_PICTURE = $(PLACE_DIR)/$(TOP).png
+# Plain OpenROAD draws the pictures, which need its GUI, and reads the block's
+# timing views in the integrator read, where the layout tool's timer took no
+# clock latency from the views.
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Run one stage script, keep its log in the stage folder and show its tail on failure.
@@ -87,7 +90,7 @@ $(DROP_DIR)/ir_drop.rpt: $(DROP_DIR)/inputs.sha256
 floorplan-check: $(PLACED_DEF)
 	@echo "floorplan-check: $(PLACED_DEF)"
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/check.log 2>&1; status=$$?; \
+	@CHECK_DEF=$(PLACED_DEF) $(PNR) scripts/floorplan_check.tcl > $(CHECK_DIR)/check.log 2>&1; status=$$?; \
 	  grep -E '^(check|floorplan_check):' $(CHECK_DIR)/check.log; exit $$status
 
 # the same check on a copy with op_valid moved to the east edge, which it must fail
@@ -97,7 +100,7 @@ floorplan-check-bad: $(PLACED_DEF)
 	@awk '/^DIEAREA/ { east = $$7 } /^ *- op_valid \+ NET/ { pin = 1 } \
 	  pin && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ /, "( " east - 42 " "); pin = 0 } { print }' \
 	  $(PLACED_DEF) > $(CHECK_DIR)/east_pin.def
-	@CHECK_DEF=$(CHECK_DIR)/east_pin.def $(OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/east_pin.log 2>&1; \
+	@CHECK_DEF=$(CHECK_DIR)/east_pin.def $(PNR) scripts/floorplan_check.tcl > $(CHECK_DIR)/east_pin.log 2>&1; \
 	  grep -E '^(check: FAIL|floorplan_check:)' $(CHECK_DIR)/east_pin.log; \
 	  if grep -q '^check: FAIL pins/west_edge' $(CHECK_DIR)/east_pin.log; then \
 	    echo "floorplan-check-bad: the check failed the moved pin, as it must"; \
@@ -326,7 +329,7 @@ integrator-read-bad: $(VIEW_FILES:%=$(HANDOFF_DIR)/%)
 final-check: $(FINAL_DEF)
 	@echo "final-check: $(FINAL_DEF)"
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/final.log 2>&1; status=$$?; \
+	@CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(PNR) scripts/floorplan_check.tcl > $(CHECK_DIR)/final.log 2>&1; status=$$?; \
 	  grep -E '^(check|floorplan_check):' $(CHECK_DIR)/final.log; exit $$status
 
 # accumulate loop of each lane on the final layout
