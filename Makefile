@@ -182,11 +182,41 @@ xsim-bad:
 	  || { echo "xsim-bad: FAIL, the run failed for another reason"; exit 1; }
 	@echo "xsim-bad: PASS, the run without a reset reported unknown outputs, as it must"
 
+# clock gates and macro enables of the RTL, watched by probes bound into the gate cells and macros
+# The sign-off bench may not reach inside the design, so these rules of the interface are checked
+# here, on every run of the bench. GATE_RUNS narrows the runs, with commas between plusargs.
+GATE_DIR = $(BUILD)/$(TOP)/gate_check
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
+GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_PERIOD_NS = 1.176
+
+.PHONY: gate-check
+
+gate-check:
+	@echo "gate-check: bench runs on the RTL with gate and macro probes, logs in $(GATE_DIR)"
+	@mkdir -p $(GATE_DIR)
+	@printf '%s\n' $(GATE_FILES) > $(GATE_DIR)/files.f
+	@failed=""; \
+	for run in $(GATE_RUNS); do \
+	  log=$(GATE_DIR)/$$(echo $$run | tr -d '+').log; \
+	  $(call simulate_bench,$(GATE_DIR)) $$(echo $$run | tr ',' ' ') +probes +period_ns=$(GATE_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && grep -q '^gate checks: 13 clock gates bound' $$log \
+	    && grep -q '^macro checks: 6 macros bound' $$log; then \
+	    echo "gate-check: pass $$run"; \
+	  else \
+	    echo "gate-check: FAIL $$run, log in $$log"; grep -m 4 'BENCH FAIL' $$log; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate-check: FAIL:$$failed"; exit 1; fi; \
+	echo "gate-check: PASS, every gate and macro rule held in every run"
+
 # continuous integration: function checks, the flow through placement and its checks
 CI_OUT = $(BUILD)/signoff-ci
 
 .PHONY: ci model-test function
-ci: model-test function place equiv early floorplan-check floorplan-check-bad xsim xsim-bad
+ci: model-test function gate-check place equiv early floorplan-check floorplan-check-bad xsim xsim-bad
 	@echo "ci: PASS"
 
 model-test:

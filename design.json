@@ -69,7 +69,8 @@
       "+test=reset_edges",
       "+test=ring",
       "+test=accumulate",
-      "+test=ring_events"
+      "+test=ring_events",
+      "+test=accumulate +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -366,14 +366,23 @@ test=ring           every register, forwarding, dropped and stray packets
 test=accumulate     ops accumulating into the C buffer of the op before them
 test=ring_events    ring reads and writes of STATUS and ICOUNT swept across the cycle of a flag
                     event and of a retire (DR13)
+test=accumulate     the accumulate run again from a random state of every register, memory and
+                    bench variable, with the RTL assertions on
 ==================  ==========================================================================
+
+Every run ends with an idle window of more than 4,096 core cycles. ``make gate-check`` runs the
+same bench on the RTL with probes bound into the clock gate cells and the macro models, and checks
+the rules G1 to G3 and M1 to M4 of the interface specification (section Clock gates and macro
+enables) in every run, since no port shows them.
 
 You run sign-off with ``signoff run signoff/tmu.toml``, against the specification's limits in
 signoff/tmu.limits.toml. Every landing runs the lock, design, bench, coverage and mutant checks, the flow through
 global placement, the equivalence of its netlist with the RTL and the early checks on the placed
 design. The project's own scripts cover the scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, the per-lane loop report, the Vt mix,
-utilization and outline, pin sides, and the floorplan and scan settings of the placed design. Flat
+simulation in which no control output is unknown after reset, the gate and macro check, the per-lane
+loop report, the clock report, the exceptions of each mode, the views read as the core reads them,
+the Vt mix, utilization and outline, pin sides, and the floorplan and scan settings of the placed
+design. Each of them is seen to fail on a bad input, most as a fault that sign-off plants. Flat
 timing across a hierarchy needs no script, because tmu is the only level. ``make signoff`` rebuilds
 the block from a clean checkout to GDS and runs all of these.
 

@@ -404,7 +404,7 @@ signoff: finish handoff-views
 	for check in loop-report clock-report vt-mix cell-count final-check handoff exceptions-report integrator-read; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for check in scan-sim xsim; do \
+	for check in scan-sim xsim gate-check; do \
 	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  else \

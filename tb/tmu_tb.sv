@@ -430,6 +430,7 @@ module tmu_tb;
     op_ready_seen = op_ready;
     if (op_ready === 1'b1)
       op_ready_cycle = core_cycle;
+    power_sample();
     if (!core_reset_seen)
       return;
 
@@ -455,6 +456,7 @@ module tmu_tb;
       tw_accepts++;
       accept_cycle[tw_item.id] = core_cycle;
       model_tile_write(tw_item.buffer, tw_item.slot, tw_item.row, tw_item.data);
+      expect_tile_write(tw_item.buffer);
     end
     if (cr_busy && cr_req_ready === 1'b1) begin
       row_expect_t expected;
@@ -467,12 +469,14 @@ module tmu_tb;
       expected.data = c_mem[cr_item.bank][cr_item.row];
       expected.known = c_known[cr_item.bank][cr_item.row];
       row_expect.push_back(expected);
+      expect_c_read(cr_item.bank);
     end
     if (op_busy && op_ready === 1'b1) begin
       op_fired = 1'b1;
       op_accepts++;
       accept_cycle[op_item.id] = core_cycle;
       model_op(op_item.word);
+      expect_op(op_item.word);
     end
 
     // check returned rows
@@ -571,6 +575,7 @@ module tmu_tb;
       ring_reset_seen = 1'b1;
       ring_partial_count = 0;
       ring_holding = 1'b0;
+      ring_node_reset();
     end
     ring_in_ready_seen = ring_in_ready;
     if (!ring_reset_seen)
@@ -591,6 +596,7 @@ module tmu_tb;
       ring_fired = 1'b1;
       ring_bytes_in++;
       ring_in_last_cycle = ring_cycle;
+      ring_byte_taken(ring_item);
     end
 
     // collect packets from the node
@@ -610,6 +616,7 @@ module tmu_tb;
         ring_partial[ring_partial_count] = ring_out_data;
         ring_partial_count++;
         if (ring_partial_count == 6) begin
+          ring_reply_out(ring_partial);
           ring_packets.push_back(ring_partial);
           ring_partial_count = 0;
         end
@@ -617,6 +624,397 @@ module tmu_tb;
     end
     ring_holding = ring_out_valid === 1'b1 && !ring_out_ready;
     ring_held = {ring_out_start, ring_out_data};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Clock gates and macro enables
+
+  localparam int IDLE_CYCLES = 4096;
+  localparam int IDLE_WINDOW = IDLE_CYCLES + 300;
+  localparam int MACRO_A = 0;
+  localparam int MACRO_B = 2;
+  localparam int MACRO_C = 4;
+  localparam int C_WORDS = 128;
+
+  // CTRL.clock-gate enable as the ring shows it
+  bit gating_bit = 1'b1;
+  bit gating_lost = 1'b0;
+  int ctrl_writes_open = 0;
+  bit ctrl_reset_while_open = 1'b0;
+  packet_t ring_in_packet;
+  int ring_in_count = 0;
+
+  // probe readings
+  bit probes_checked = 1'b0;
+  bit reset_acted = 1'b0;
+  bit gates_on = 1'b0;
+  bit macros_on = 1'b0;
+  longint gate_seen [GATES] = '{default: 0};
+  longint read_seen [MACROS] = '{default: 0};
+  longint write_seen [MACROS] = '{default: 0};
+  int gating_before = -1;
+
+  // stretch between two idle points
+  int last_accept_edge = 0;
+  bit stretch_closed = 1'b0;
+  int last_close_cycle = 0;
+  longint stretch_reads [MACROS] = '{default: 0};
+  longint stretch_writes [MACROS] = '{default: 0};
+  longint expect_reads [MACROS] = '{default: 0};
+  longint expect_writes [MACROS] = '{default: 0};
+  longint stretch_feeder_edges = 0;
+  int stretch_ops = 0;
+  bit stretch_gated = 1'b1;
+  int read_run = 0;
+
+  // totals
+  int lane_cycles = 0;
+  int open_cycles = 0;
+  int idle_gate_cycles = 0;
+  int macro_cycles = 0;
+  int idle_macro_cycles = 0;
+  int stretches = 0;
+  int feeder_stretches = 0;
+  int feeder_ops = 0;
+  int rule_faults [string];
+
+  // 1 set, 0 clear, -1 unknown
+  function automatic int gating_state();
+    if (ctrl_writes_open != 0 || gating_lost)
+      return -1;
+    return int'(gating_bit);
+  endfunction
+
+  // Print the first faults of each rule and count the rest, because a gate held open breaks a
+  // rule in every cycle.
+  function automatic void rule_fail(input string rule, input string message);
+    if (!rule_faults.exists(rule))
+      rule_faults[rule] = 0;
+    rule_faults[rule]++;
+    if (rule_faults[rule] <= 4)
+      fail({message, " (", rule, ")"});
+    else
+      errors++;
+  endfunction
+
+  function automatic void check_probes();
+    int gates;
+    int macros;
+    probes_checked = 1'b1;
+    foreach (stray_probes[i])
+      fail($sformatf("probe bound into an unknown instance %s", stray_probes[i]));
+    gates = 0;
+    for (int gate = 0; gate < GATES; gate++)
+      gates += gates_bound[gate];
+    macros = 0;
+    for (int macro = 0; macro < MACROS; macro++)
+      macros += macros_bound[macro];
+
+    // The probes are bound only where +probes asks for them, since the sign-off bench may not
+    // reach inside the design.
+    if (!$test$plusargs("probes")) begin
+      if (gates != 0 || macros != 0)
+        fail($sformatf("%0d clock gate and %0d macro probes bound without +probes", gates, macros));
+      $display("gate checks: no probes bound, ports only (make gate-check binds them)");
+      return;
+    end
+
+    // gates
+    if (gates == 0) begin
+      $display("gate checks: no clock-gate cells bound, gate-level run, ports and macros only");
+    end else begin
+      gates_on = 1'b1;
+      for (int gate = 0; gate < GATES; gate++)
+        if (gates_bound[gate] != 1)
+          gates_on = 1'b0;
+      if (gates_on)
+        $display("gate checks: %0d clock gates bound", gates);
+      else
+        fail($sformatf("%0d clock gate probes bound, expected 0 or one on each of the %0d gates",
+                       gates, GATES));
+    end
+
+    // macros
+    macros_on = 1'b1;
+    for (int macro = 0; macro < MACROS; macro++)
+      if (macros_bound[macro] != 1)
+        macros_on = 1'b0;
+    if (macros_on)
+      $display("macro checks: %0d macros bound", macros);
+    else
+      fail($sformatf("%0d macro probes bound, expected one on each of the %0d macros", macros,
+                     MACROS));
+  endfunction
+
+  function automatic void start_stretch();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      stretch_reads[macro] = 0;
+      stretch_writes[macro] = 0;
+      expect_reads[macro] = 0;
+      expect_writes[macro] = 0;
+    end
+    stretch_feeder_edges = 0;
+    stretch_ops = 0;
+    stretch_gated = 1'b1;
+  endfunction
+
+  // compare the stretch that ends at this idle point with the transfers accepted in it
+  function automatic void close_stretch();
+    stretch_closed = 1'b1;
+    last_close_cycle = core_cycle;
+    if (macros_on) begin
+      stretches++;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (stretch_reads[macro] != expect_reads[macro])
+          rule_fail("M4", $sformatf("%s read in %0d cycles of the stretch to edge %0d, not %0d",
+                                    macro_name(macro), stretch_reads[macro], core_cycle,
+                                    expect_reads[macro]));
+        if (stretch_writes[macro] != expect_writes[macro])
+          rule_fail("M4", $sformatf("%s written in %0d cycles of the stretch to edge %0d, not %0d",
+                                    macro_name(macro), stretch_writes[macro], core_cycle,
+                                    expect_writes[macro]));
+      end
+    end
+    if (gates_on && stretch_gated) begin
+      feeder_stretches++;
+      feeder_ops += stretch_ops;
+      if (stretch_feeder_edges != longint'(stretch_ops) * INSTRUCTION_CYCLES)
+        rule_fail("G2", $sformatf("feeder gate passed %0d edges to edge %0d for %0d instructions",
+                                  stretch_feeder_edges, core_cycle, stretch_ops));
+    end
+    start_stretch();
+  endfunction
+
+  // Check what the probes counted at the last rising edge of core_clk. The enables behind an
+  // edge were set in the cycle before it, so the reset and CTRL state of that cycle apply.
+  function automatic void power_sample();
+    longint gate_delta [GATES];
+    longint read_delta [MACROS];
+    longint write_delta [MACROS];
+    int gating_now;
+    int gating_cycle;
+    bit idle;
+    bit a_read;
+    bit b_read;
+
+    if (!probes_checked)
+      check_probes();
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_delta[gate] = gate_edges[gate] - gate_seen[gate];
+      gate_seen[gate] = gate_edges[gate];
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      read_delta[macro] = macro_reads[macro] - read_seen[macro];
+      write_delta[macro] = macro_writes[macro] - write_seen[macro];
+      read_seen[macro] = macro_reads[macro];
+      write_seen[macro] = macro_writes[macro];
+    end
+    gating_now = gating_state();
+    gating_cycle = (gating_now == gating_before) ? gating_now : -1;
+    gating_before = gating_now;
+    if (!core_reset_seen)
+      return;
+
+    if (reset_acted && !core_was_in_reset) begin
+      idle = core_cycle - last_accept_edge > IDLE_CYCLES;
+
+      // lane gates together
+      if (gates_on && gating_cycle == 1) begin
+        lane_cycles++;
+        for (int lane = 1; lane < LANE_GATES; lane++)
+          if (gate_delta[lane] != gate_delta[0])
+            rule_fail("G1", $sformatf("lane %0d gate passed edge %0d and lane %0d gate did not",
+                                      gate_delta[lane] > gate_delta[0] ? lane : 0, core_cycle,
+                                      gate_delta[lane] > gate_delta[0] ? 0 : lane));
+      end
+
+      // every gate open with gating clear
+      if (gates_on && gating_cycle == 0) begin
+        open_cycles++;
+        for (int gate = 0; gate < GATES; gate++)
+          if (gate_delta[gate] != 1)
+            rule_fail("gating clear", $sformatf("%s gate held edge %0d", gate_name(gate),
+                                                core_cycle));
+      end
+
+      // no gate edge once idle
+      if (gates_on && gating_cycle == 1 && idle) begin
+        idle_gate_cycles++;
+        for (int gate = 0; gate < GATES; gate++)
+          if (gate_delta[gate] != 0)
+            rule_fail("G3", $sformatf("%s gate passed edge %0d, %0d cycles after the last transfer",
+                                      gate_name(gate), core_cycle, core_cycle - last_accept_edge));
+      end
+
+      if (macros_on) begin
+        macro_cycles++;
+
+        // no macro enable once idle
+        if (idle) begin
+          idle_macro_cycles++;
+          for (int macro = 0; macro < MACROS; macro++)
+            if (read_delta[macro] != 0 || write_delta[macro] != 0)
+              rule_fail("M4", $sformatf("%s %s at edge %0d, %0d cycles after the last transfer",
+                                        macro_name(macro),
+                                        read_delta[macro] != 0 ? "read" : "written", core_cycle,
+                                        core_cycle - last_accept_edge));
+        end
+
+        // A and B read together, in whole instructions
+        a_read = read_delta[MACRO_A] + read_delta[MACRO_A + 1] != 0;
+        b_read = read_delta[MACRO_B] + read_delta[MACRO_B + 1] != 0;
+        if (a_read != b_read)
+          rule_fail("M1", $sformatf("%s macro read at edge %0d with no %s macro read",
+                                    a_read ? "A" : "B", core_cycle, a_read ? "B" : "A"));
+        if (a_read) begin
+          read_run++;
+        end else begin
+          if (read_run % INSTRUCTION_CYCLES != 0)
+            rule_fail("M1", $sformatf("A read in %0d cycles in a row up to edge %0d",
+                                      read_run, core_cycle - 1));
+          read_run = 0;
+        end
+
+        for (int macro = 0; macro < MACROS; macro++) begin
+          stretch_reads[macro] += read_delta[macro];
+          stretch_writes[macro] += write_delta[macro];
+        end
+      end
+
+      if (gates_on) begin
+        stretch_feeder_edges += gate_delta[FEEDER_GATE];
+        if (gating_cycle != 1)
+          stretch_gated = 1'b0;
+      end
+      if (idle && !stretch_closed)
+        close_stretch();
+    end
+
+    // A core reset ends the stretch and sets CTRL to its reset value
+    if (core_in_reset) begin
+      reset_acted = 1'b1;
+      if (!core_was_in_reset) begin
+        start_stretch();
+        gating_bit = 1'b1;
+        gating_lost = 1'b0;
+        if (ctrl_writes_open != 0)
+          ctrl_reset_while_open = 1'b1;
+      end
+      last_accept_edge = core_cycle + 1;
+      stretch_closed = 1'b0;
+      read_run = 0;
+    end
+  endfunction
+
+  function automatic void transfer_accepted(input int edge_number);
+    last_accept_edge = edge_number;
+    stretch_closed = 1'b0;
+  endfunction
+
+  // add the macro cycles that an accepted transfer must cause
+  function automatic void expect_tile_write(input logic [2:0] buffer);
+    case (buffer)
+      3'd0, 3'd1: expect_writes[MACRO_A + buffer[0]] += 16;
+      3'd2, 3'd3: expect_writes[MACRO_B + buffer[0]] += 2;
+      3'd4, 3'd5: expect_writes[MACRO_C + buffer[0]] += 8;
+      default: ;
+    endcase
+    transfer_accepted(core_cycle + 1);
+  endfunction
+
+  function automatic void expect_c_read(input logic bank);
+    expect_reads[MACRO_C + bank] += 8;
+    transfer_accepted(core_cycle + 1);
+  endfunction
+
+  function automatic void expect_op(input logic [31:0] word);
+    if (!word[1]) begin
+      expect_reads[MACRO_A + word[2]] += INSTRUCTION_CYCLES;
+      expect_reads[MACRO_B + word[3]] += INSTRUCTION_CYCLES;
+      if (!word[6])
+        expect_reads[MACRO_C + word[5]] += C_WORDS;
+      expect_writes[MACRO_C + word[5]] += C_WORDS;
+      stretch_ops++;
+    end
+    transfer_accepted(core_cycle + 1);
+  endfunction
+
+  // Follow CTRL writes into the node. A byte is taken at the next ring edge, which can be three
+  // core edges away, so the idle count restarts four edges on.
+  function automatic void ring_byte_taken(input ring_byte_t item);
+    transfer_accepted(core_cycle + 4);
+    if (item.start)
+      ring_in_count = 0;
+    if (item.start || ring_in_count != 0) begin
+      ring_in_packet[ring_in_count] = item.data;
+      ring_in_count++;
+      if (ring_in_count == 6) begin
+        ring_in_count = 0;
+        if (ring_in_packet[0] == 8'h00 && ring_in_packet[1][7] &&
+            ring_in_packet[1][1:0] == 2'(CTRL))
+          ctrl_writes_open++;
+      end
+    end
+  endfunction
+
+  // A reply with done says that the core performed the write. With a core reset in between, the
+  // write may have come before the reset, so only a write that sets gating leaves it known.
+  function automatic void ring_reply_out(input packet_t packet);
+    if (packet[0] != 8'hFF || !packet[1][7] || packet[1][1:0] != 2'(CTRL) ||
+        ctrl_writes_open == 0)
+      return;
+    ctrl_writes_open--;
+    if (packet[1][6]) begin
+      if (!ctrl_reset_while_open || packet[2][1]) begin
+        gating_bit = packet[2][1];
+        gating_lost = 1'b0;
+      end else begin
+        gating_lost = 1'b1;
+      end
+    end
+    if (ctrl_writes_open == 0)
+      ctrl_reset_while_open = 1'b0;
+  endfunction
+
+  // A ring reset can drop the reply of a CTRL write that the core performed
+  function automatic void ring_node_reset();
+    ring_in_count = 0;
+    if (ctrl_writes_open != 0) begin
+      ctrl_writes_open = 0;
+      ctrl_reset_while_open = 1'b0;
+      gating_lost = 1'b1;
+    end
+  endfunction
+
+  // Leave the block idle for longer than IDLE_CYCLES, with CTRL.clock-gate enable as the run
+  // set it, so that every run reaches an idle point.
+  task automatic idle_window();
+    int start_cycle;
+    if (gating_state() != gating) begin
+      $display("idle window: setting CTRL.clock-gate enable back to %0d", gating);
+      reg_write(CTRL, gating ? 32'h3 : 32'h1);
+    end
+    $display("idle window: %0d core cycles with no transfer", IDLE_WINDOW);
+    start_cycle = core_cycle;
+    core_wait(IDLE_WINDOW);
+    if (macros_on || gates_on)
+      check(stretch_closed && last_close_cycle > start_cycle,
+            "block not idle at the end of the idle window");
+  endtask
+
+  function automatic void power_summary();
+    if (gates_on) begin
+      $display("gate checks: G1 cycles %0d, G3 idle cycles %0d, gating clear cycles %0d",
+               lane_cycles, idle_gate_cycles, open_cycles);
+      $display("gate checks: G2 stretches %0d, instructions %0d", feeder_stretches, feeder_ops);
+    end else begin
+      $display("gate checks: not run, no clock-gate cells bound");
+    end
+    if (macros_on)
+      $display("macro checks: M1 cycles %0d, M4 idle cycles %0d, M4 stretches %0d", macro_cycles,
+               idle_macro_cycles, stretches);
+    foreach (rule_faults[rule])
+      $display("rule %s: %0d faults", rule, rule_faults[rule]);
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -2307,6 +2705,7 @@ module tmu_tb;
       "ring_events": test_ring_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    idle_window();
 
     check(op_queue.size() == 0 && tw_queue.size() == 0 && cr_queue.size() == 0 &&
           !op_busy && !tw_busy && !cr_busy, "core transfers left over");
@@ -2315,6 +2714,7 @@ module tmu_tb;
           "ring bytes left over");
     $display("checked %0d C rows, %0d rows of unknown contents skipped", rows_checked,
              rows_skipped);
+    power_summary();
     if (errors == 0)
       $display("BENCH PASS");
     else

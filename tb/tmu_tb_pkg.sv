@@ -132,4 +132,67 @@ package tmu_tb_pkg;
     return tile;
   endfunction
 
+  // Clock gates and macros
+
+  // The probes bound into the kit clock gate and the macro models count into these arrays. A
+  // probe finds its place from its own instance path, which holds the same names in the RTL and
+  // in a flattened netlist (g_lane[3].u_cg_lane.u_icg, or u_u_b0.u_macro after synthesis).
+  localparam int GATES = 13;
+  localparam int LANE_GATES = 8;
+  localparam int FEEDER_GATE = 8;
+  localparam int MACROS = 6;
+
+  int gates_bound [GATES] = '{default: 0};
+  int macros_bound [MACROS] = '{default: 0};
+  longint gate_edges [GATES] = '{default: 0};
+  longint macro_reads [MACROS] = '{default: 0};
+  longint macro_writes [MACROS] = '{default: 0};
+  string stray_probes [$];
+
+  function automatic string gate_name(input int gate);
+    /* verilator no_inline_task */
+    string names [GATES];
+    names = '{"lane 0", "lane 1", "lane 2", "lane 3", "lane 4", "lane 5", "lane 6", "lane 7",
+              "feeder", "completion", "tile write", "C read", "ring registers"};
+    return names[gate];
+  endfunction
+
+  function automatic string macro_name(input int macro);
+    /* verilator no_inline_task */
+    string names [MACROS];
+    names = '{"A0", "A1", "B0", "B1", "C0", "C1"};
+    return names[macro];
+  endfunction
+
+  function automatic bit path_has(input string path, input string part);
+    /* verilator no_inline_task */
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // find a gate or macro from the path of the probe inside it
+  function automatic int gate_index(input string path);
+    /* verilator no_inline_task */
+    string parts [GATES];
+    parts = '{"g_lane[0]", "g_lane[1]", "g_lane[2]", "g_lane[3]", "g_lane[4]", "g_lane[5]",
+              "g_lane[6]", "g_lane[7]", "u_cg_feeder", "u_cg_complete", "u_cg_tile_write",
+              "u_cg_c_read", "u_cg_ring_regs"};
+    for (int gate = 0; gate < GATES; gate++)
+      if (path_has(path, parts[gate]))
+        return gate;
+    return -1;
+  endfunction
+
+  function automatic int macro_index(input string path);
+    /* verilator no_inline_task */
+    string parts [MACROS];
+    parts = '{"u_a0", "u_a1", "u_b0", "u_b1", "u_c0", "u_c1"};
+    for (int macro = 0; macro < MACROS; macro++)
+      if (path_has(path, parts[macro]))
+        return macro;
+    return -1;
+  endfunction
+
 endpackage
