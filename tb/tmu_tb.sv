@@ -995,6 +995,7 @@ module tmu_tb;
       reg_write(CTRL, gating ? 32'h3 : 32'h1);
     end
     $display("idle window: %0d core cycles with no transfer", IDLE_WINDOW);
+    $display("FIGURE idle_start_ns %0d", now_ps() / 1000);
     start_cycle = core_cycle;
     core_wait(IDLE_WINDOW);
     if (macros_on || gates_on)
