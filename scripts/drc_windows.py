@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""DRC windows covered by sign-off draws"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+import klayout.db as kdb
+
+BOUNDARY_LAYER = 235
+
+
+def window_of(path, die, columns, rows):
+    """Grid cell holding most shape centres of one window clip, with the runner-up's count."""
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    width = die[0] / columns
+    height = die[1] / rows
+    counts = {}
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer == BOUNDARY_LAYER:
+            continue
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            centre = shapes.shape().bbox().transformed(shapes.trans()).center()
+            cell = (int(centre.x * layout.dbu / width), int(centre.y * layout.dbu / height))
+            counts[cell] = counts.get(cell, 0) + 1
+            shapes.next()
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    if not ranked:
+        raise ValueError(f"{path} holds no shapes")
+    second = ranked[1][1] if len(ranked) > 1 else 0
+    return ranked[0][0], ranked[0][1], second
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("draws", nargs="+", help="sign-off output folders of DRC draws")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--json", help="write the windows of each draw here")
+    options = parser.parse_args()
+
+    # read each draw's clips
+    columns, rows = options.grid
+    covered = {}
+    draws = {}
+    for folder in options.draws:
+        report = json.load(open(os.path.join(folder, "report.json")))
+        drc = report["checks"]["drc"]
+        if drc["status"] != "pass":
+            print(f"drc_windows: FAIL {folder}: the draw did not pass ({drc['status']})")
+            return 1
+        note = " ".join(drc["notes"])
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if not match or int(match.group(2)) != columns * rows:
+            print(f"drc_windows: FAIL {folder}: no window count of {columns * rows} in its notes")
+            return 1
+        clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+        if len(clips) != int(match.group(1)):
+            print(f"drc_windows: FAIL {folder}: {len(clips)} clips for {match.group(1)} windows")
+            return 1
+        found = []
+        for clip in clips:
+            cell, count, second = window_of(clip, options.die, columns, rows)
+            if count < 2 * second:
+                print(f"drc_windows: FAIL {clip}: no clear window ({count} against {second} shapes)")
+                return 1
+            found.append(cell)
+            covered[cell] = covered.get(cell, 0) + 1
+        draws[folder] = found
+        print(f"drc_windows: {folder}: {len(set(found))} windows, {len(covered)} so far")
+
+    # map of the die, north at the top
+    print(f"drc_windows: {len(options.draws)} draws covered {len(covered)} of {columns * rows} windows")
+    for row in reversed(range(rows)):
+        line = "".join(str(min(covered.get((column, row), 0), 9)) if (column, row) in covered else "."
+                       for column in range(columns))
+        print(f"{row:3d} {line}")
+    missing = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in covered]
+    print("drc_windows: not covered (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    if options.json:
+        json.dump({folder: [list(cell) for cell in cells] for folder, cells in draws.items()},
+                  open(options.json, "w"), indent=1)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
