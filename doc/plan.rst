@@ -389,9 +389,10 @@ the block from a clean checkout to GDS and runs all of these.
 As built
 --------
 
-The estimates above were replaced by these measured figures of the sign-off run
-signoff-subnormal-c (runs/signoff-subnormal-c.rst). The outline is frozen at these figures, and the
-RTL has changed only for DR12 since it was frozen.
+The estimates above were replaced by these measured figures of the release run release-1.0
+(runs/release-1.0.rst). The outline is frozen at these figures, and the die area is a limit of the
+specification. Since the freeze the RTL has changed for DR12, and its assertions now wait for their
+domain's reset, which leaves the netlist unchanged.
 
 ======================================  ============================================
 Figure                                  As built

@@ -11,3 +11,4 @@ signoff-final-flow,signoff,76.1,0,8.3,0,0,6361.5,signoff-ports-hold.rst
 signoff-clean-checkout,signoff,76.1,0,8.3,0,0,6361.5,signoff-clean-checkout.rst
 signoff-pass,signoff,70.0,0,8.3,0,0,6366.2,signoff-pass.rst
 signoff-subnormal-c,signoff,75.3,0,7.7,0,0,6383.3,signoff-subnormal-c.rst
+release-1.0,release,75.3,0,7.7,0,0,6383.3,release-1.0.rst

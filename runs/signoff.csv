@@ -1,4 +1,5 @@
 name,figure,value
+tmu,bench_idle_start_ns,5867
 tmu,bench_lanes,8
 tmu,bench_retire_interval,512
 tmu,cell_area_um2,6383.33
@@ -9,7 +10,7 @@ tmu,exceptions,10
 tmu,hold_slack_ns,0.007684
 tmu,max_delays_ns,6.176
 tmu,period_ns,1.176
-tmu,power_mw,55.6972
+tmu,power_mw,55.6974
 tmu,retire_overhead_cycles,0
 tmu,setup_slack_ns,0.07534
 tmu,synth_cells,37044
