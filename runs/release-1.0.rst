@@ -38,7 +38,21 @@ locked limits, with an empty build folder and 4 threads, in 30 minutes. Then
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, antenna, levels
 
-Every check of the project passed in the same run: loop report, clock report, Vt mix, cell count,
+The same two runs from a clean checkout of the release commit 86d2661, which adds only documents,
+runs/signoff.csv and scripts/drc_windows.py to 2f39e37, gave the same figures (``make signoff`` now
+compares them with runs/signoff.csv, and each run took 30 and 27 minutes)::
+
+   make signoff
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, antenna, levels
+   signoff: PASS, sign-off and every check of the project
+
+   signoff run signoff/tmu.toml --release
+   PASS  faults       9 of 9 items passed, 35 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, antenna, levels
+
+Every check of the project passed in each run: loop report, clock report, Vt mix, cell count,
 floorplan check, hand-off views, exceptions report, integrator read, scan shift simulation,
 four-state reset simulation and gate check.
 
