@@ -486,8 +486,9 @@ module tmu
     .busy         (complete_busy)
   );
 
+`ifndef SYNTHESIS
   // Hold the assertions off until the reset has acted once, since the state before it is unknown.
-  // Nothing reads this flag but the assertions, so synthesis removes it.
+  // The flag serves the assertions alone and, with them, stays out of synthesis, which defines SYNTHESIS.
   logic reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
@@ -507,5 +508,6 @@ module tmu
     !(c_rd_en[0] && c_wr_en[0] && c_rd_addr[0] == c_wr_addr[0]));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
     !(c_rd_en[1] && c_wr_en[1] && c_rd_addr[1] == c_wr_addr[1]));
+`endif
 
 endmodule

@@ -345,8 +345,9 @@ module tmu_sequencer
 
   assign grp_valid = grp_pipe[GRP_DELAY-1];
 
+`ifndef SYNTHESIS
   // Hold the assertions off until the reset has acted once, since the state before it is unknown.
-  // Nothing reads this flag but the assertions, so synthesis removes it.
+  // The flag serves the assertions alone and, with them, stays out of synthesis, which defines SYNTHESIS.
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -358,5 +359,6 @@ module tmu_sequencer
   // The previous instruction retires long before the next one finishes its reads
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_last |-> !cp_valid);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) retire |-> cp_valid);
+`endif
 
 endmodule

@@ -154,8 +154,9 @@ module tmu_tile_write (
   assign half_word = head_data[256*half_select +: 256];
   assign quarter_word = half_word[64*quarter_select +: 64];
 
+`ifndef SYNTHESIS
   // Hold the assertions off until the reset has acted once, since the state before it is unknown.
-  // Nothing reads this flag but the assertions, so synthesis removes it.
+  // The flag serves the assertions alone and, with them, stays out of synthesis, which defines SYNTHESIS.
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -166,6 +167,7 @@ module tmu_tile_write (
 
   // The head moves on before its old entry is freed, so it never writes a finishing entry
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) step |-> !(finishing && finishing_entry == head));
+`endif
 
   // Register the word near its macro, where the write enables qualify it
   always_ff @(posedge gclk) begin
