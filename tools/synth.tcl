@@ -41,7 +41,10 @@ set_timing_derate -late 1.10 -cell_delay
 # period stay for the wires and buffers that placement adds inside the loop
 set_path_margin 450 -to [get_cells {g_lane*.u_lane/acc* g_lane*.u_lane/result*}]
 
-synthesize -effort high
+# Price the power of the bench's workload, without clock gates of its own
+read_activity -scope tmu_tb/dut [dict get $options -activity]
+set_clock_gating -off
+synthesize -effort high -power 1
 
 # Drop the synthesis margins, so that the reports hold the sign-off constraints
 unset_path_exceptions -to [get_cells {g_lane*.u_lane/acc* g_lane*.u_lane/result*}]

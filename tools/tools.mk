@@ -5,7 +5,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
   -top $(TOP) -out $(SYNTH_DIR) -threads $(THREADS) -sdc $(SYNTH_SDC) \
   -libs "$(SS_LIBS) $(MACRO_LIBS)" -lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-  -sources "$(RTL_FILES)"
+  -sources "$(RTL_FILES)" -activity $(WORKLOAD_VCD)
 
 # place and route, followed by a script and its words
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
@@ -60,7 +60,16 @@ export EQUIV_JOB
 # Layout tool options beyond OpenROAD's commands, which the layout scripts
 # take from the environment. The skew bound keeps the tree builder from
 # spending skew on data paths.
-PNR_CTS_ARGS = -max_skew 25
+PNR_CTS_ARGS = -max_skew 25 -max_slew 60
 
 # testbench run of the RTL with the gate and macro probes, given the folder that holds files.f
 simulate_bench = $(SIMULATE) --cache $(1)/cache -f $(1)/files.f --top tmu_tb
+
+# Layout hooks, sourced by the stage scripts from placement on, and the price
+# of power in area that the power test hook sets
+PNR_HOOK_FILES = tools/power_test.tcl
+export PNR_HOOKS = $(PNR_HOOK_FILES)
+export AREA_PER_POWER = 1
+
+# simulator options that dump the bench's design, given the dump file
+dump_design = -vcd $(1) --public-depth 2
