@@ -20,11 +20,11 @@ EARLY_OUT = $(BUILD)/$(TOP)/early
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 
-# ASAP7 views: SS, TT and FF Liberty of the LVT and SLVT cells, macros apart
+# ASAP7 views: SS, TT and FF Liberty of the LVT, SLVT and RVT cells, macros apart
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
-VT_FLAVOURS = LVT SLVT
+VT_FLAVOURS = LVT SLVT RVT
 corner_libs = $(foreach vt,$(VT_FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -39,13 +39,20 @@ MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
 MACRO_LEFS = $(MACROS:%=$(LEF_DIR)/%.lef)
 MACRO_MODELS = $(MACROS:%=rtl/macros/%.sv)
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 comma := ,
 space := $(subst x,,x x)
 STAMP = scripts/stamp.sh
+
+# the bench's workload on the RTL, dumped over sign-off's power window
+# Synthesis and the layout's power test price it.
+WORKLOAD_DIR = $(BUILD)/$(TOP)/workload
+export WORKLOAD_VCD = $(WORKLOAD_DIR)/window.vcd
+WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.log
 
 include tools/tools.mk
 
@@ -57,9 +64,9 @@ all: synth
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/vt_mix.txt
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(WORKLOAD_VCD) FORCE
 	@$(STAMP) $@ '$(SYNTHESIZE)' $(SYNTH_SCRIPT) $(SDC_FILES) $(RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) \
-	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WORKLOAD_VCD)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files into $(SYNTH_DIR), log in synth.log"
@@ -191,7 +198,7 @@ GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH
 GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_PERIOD_NS = 1.176
 
-.PHONY: gate-check
+.PHONY: gate-check workload
 
 gate-check:
 	@echo "gate-check: bench runs on the RTL with gate and macro probes, logs in $(GATE_DIR)"
@@ -211,6 +218,24 @@ gate-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "gate-check: FAIL:$$failed"; exit 1; fi; \
 	echo "gate-check: PASS, every gate and macro rule held in every run"
+
+# the workload dump of the layout's power test, cut to the power window
+WORKLOAD_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+workload: $(WORKLOAD_VCD)
+
+$(WORKLOAD_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ '$(call simulate_bench,x) $(call dump_design,x) $(GATE_PERIOD_NS)' $(WORKLOAD_FILES) scripts/vcd_window.py
+
+$(WORKLOAD_VCD): $(WORKLOAD_DIR)/inputs.sha256
+	@echo "workload: the bench's workload on the RTL, dumped into $(WORKLOAD_DIR)"
+	@printf '%s\n' $(WORKLOAD_FILES) > $(WORKLOAD_DIR)/files.f
+	@$(call simulate_bench,$(WORKLOAD_DIR)) $(call dump_design,$(WORKLOAD_DIR)/workload.vcd) \
+	  +test=workload +period_ns=$(GATE_PERIOD_NS) > $(WORKLOAD_LOG) 2>&1 \
+	  && [ "$$(tail -1 $(WORKLOAD_LOG))" = "BENCH PASS" ] \
+	  || { tail -5 $(WORKLOAD_LOG); echo "workload: FAIL, the bench run failed, log in $(WORKLOAD_LOG)"; exit 1; }
+	scripts/vcd_window.py $(WORKLOAD_LOG) $(WORKLOAD_DIR)/workload.vcd $@
+	@rm -f $(WORKLOAD_DIR)/workload.vcd
 
 # continuous integration: function checks, the flow through placement and its checks
 CI_OUT = $(BUILD)/signoff-ci

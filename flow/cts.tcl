@@ -6,6 +6,7 @@ source $flow_dir/helpers.tcl
 read_db $::env(STAGE_INPUT)
 read_flow_constraints
 source $platform_dir/setRC.tcl
+run_tool_hooks cts
 set block [ord::get_db_block]
 set out $::env(STAGE_OUTPUT)
 file mkdir $out

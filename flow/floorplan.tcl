@@ -36,19 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core
-# Taps are counted from the outline they fill, so the size is found in a few passes.
+# take the frozen core, and count the taps that will fill it
+lassign $core_size core_width core_height
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[um [$tap getWidth]] * $row_height}]
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $core_utilization}]
-  set core_width [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $site_width}]]
-  set core_height [snap [expr {$core_width * $core_aspect}] [expr {2 * $row_height}]]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps_per_row [expr {round($core_width / $tap_distance) + 1}]
-  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
-}
+set rows [expr {round($core_height / $row_height)}]
+set taps_per_row [expr {round($core_width / $tap_distance) + 1}]
+set tap_total [expr {$rows * $taps_per_row * $tap_area}]
 set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -58,8 +58,9 @@ $(REGION_DIR)/$(TOP).def: $(REGION_DIR)/inputs.sha256
 # global placement, scan stitching and legalization
 place: $(PLACED_DEF)
 
-$(PLACE_DIR)/inputs.sha256: $(REGION_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(REGION_DIR)/$(TOP).def
+$(PLACE_DIR)/inputs.sha256: $(REGION_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
+	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(REGION_DIR)/$(TOP).def
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,flow/place.tcl,$(PLACE_DIR),STAGE_INPUT=$(REGION_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -121,8 +122,9 @@ CTS_DIR = $(BUILD)/$(TOP)/cts
 
 cts: $(CTS_DIR)/$(TOP).def
 
-$(CTS_DIR)/inputs.sha256: $(PLACED_DEF) FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_CTS_ARGS)' flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(PLACED_DEF)
+$(CTS_DIR)/inputs.sha256: $(PLACED_DEF) $(WORKLOAD_VCD) FORCE
+	@$(STAMP) $@ '$(PNR) $(PNR_CTS_ARGS) $(AREA_PER_POWER)' flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(PLACED_DEF)
 
 $(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha256
 	$(call run_stage,cts,flow/cts.tcl,$(CTS_DIR),STAGE_INPUT=$(PLACE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) \
@@ -136,8 +138,9 @@ GRT_DIR = $(BUILD)/$(TOP)/grt
 
 grt: $(GRT_DIR)/$(TOP).def
 
-$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(CTS_DIR)/$(TOP).def
+$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
+	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(CTS_DIR)/$(TOP).def
 
 $(GRT_DIR)/$(TOP).def: $(GRT_DIR)/inputs.sha256
 	$(call run_stage,grt,flow/global_route.tcl,$(GRT_DIR),STAGE_INPUT=$(CTS_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -164,8 +167,9 @@ ECO_DIR = $(BUILD)/$(TOP)/eco
 
 eco: $(ECO_DIR)/$(TOP).def
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(ROUTE_DIR)/$(TOP).def
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
+	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(ROUTE_DIR)/$(TOP).def
 
 $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,eco,flow/eco.tcl,$(ECO_DIR),STAGE_INPUT=$(ROUTE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -178,7 +182,7 @@ FINAL_DIR = $(BUILD)/$(TOP)/final
 FINAL_INPUT = $(ECO_DIR)
 CELL_GDS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 STREAM_GDS = python3 flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
   --cells $(CELL_GDS) --allow-empty 'fake.*' --top $(TOP)
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
 FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
@@ -272,7 +276,7 @@ views-update: $(VIEW_FILES:%=$(HANDOFF_DIR)/%)
 # constraints, then the abstract and one timing view in a top that knows nothing
 # else of the block. The flat sessions need a sign-off run of this layout.
 INTEGRATOR_DIR = $(BUILD)/$(TOP)/integrator
-INTEGRATOR_CORNERS = SS FF
+INTEGRATOR_CORNERS = SS TT FF
 INTEGRATOR_TOLERANCE = 10
 FLAT_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 flat_session = INTEGRATOR_ROLE=flat INTEGRATOR_CORNER=$(1) INTEGRATOR_DIR=$(INTEGRATOR_DIR) \
@@ -487,3 +491,21 @@ exceptions-report-bad:
 	@grep -q '^exceptions_report: func: problem: E9 .* covers 1 core_clk to core_clk register endpoints' $(EXCEPTIONS_BAD_DIR)/false_path/func.log \
 	  || { echo "exceptions-report-bad: FAIL, the false path copy failed for another reason"; exit 1; }
 	@echo "exceptions-report-bad: PASS, the report failed both copies, as it must"
+
+# logic power of a sign-off run by unit and by kind
+# OpenROAD runs the session, since it reads sign-off's database and takes the
+# pin activities as sign-off sets them. POWER_RUN names the run's folder.
+POWER_RUN = $(SIGNOFF_OUT)
+POWER_DIR = $(POWER_RUN)/breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@echo "power-breakdown: the power check of $(POWER_RUN), log in $(POWER_DIR)"
+	@mkdir -p $(POWER_DIR)
+	@BREAKDOWN_SIGNOFF=$(POWER_RUN) BREAKDOWN_OUT=$(POWER_DIR)/cells.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/power_breakdown.tcl > $(POWER_DIR)/breakdown.log 2>&1; status=$$?; \
+	  grep '^power_breakdown:' $(POWER_DIR)/breakdown.log || tail -5 $(POWER_DIR)/breakdown.log; \
+	  [ $$status -eq 0 ] && grep -q '^power_breakdown: wrote' $(POWER_DIR)/breakdown.log
+	scripts/power_breakdown.py $(POWER_DIR)/cells.tsv $(POWER_RUN)/power/instances.tsv \
+	  --json $(POWER_DIR)/breakdown.json | tee $(POWER_DIR)/breakdown.txt

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+run_tool_hooks grt
 set block [ord::get_db_block]
 set known_cells [dict create]
 foreach inst [$block getInsts] {

@@ -188,6 +188,18 @@ proc report_scan_enable {} {
 # clock gates' SE pins, the registers behind every gate, so hold repair would
 # miss scan shift. Setup from scan_en is left to the shift mode, whose period
 # is 8.5 times longer.
+# Source the layout tool's hooks that the make include names for this stage.
+# PNR_HOOKS lists files; each is sourced at global level with ::hook_stage set.
+proc run_tool_hooks {stage} {
+  if {![info exists ::env(PNR_HOOKS)]} {
+    return
+  }
+  set ::hook_stage $stage
+  foreach hook $::env(PNR_HOOKS) {
+    uplevel #0 [list source $hook]
+  }
+}
+
 proc read_flow_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]

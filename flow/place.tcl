@@ -6,6 +6,7 @@ source $flow_dir/helpers.tcl
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+run_tool_hooks place
 set block [ord::get_db_block]
 set netlist_cells [dict create]
 foreach inst [$block getInsts] {

@@ -10,23 +10,25 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set thread_count 4
 
 # libraries
-# The R cell LEF is read for its tap cell only.
+# The R cell LEF serves the tap cell and the RVT cells.
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_masters {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64}
-set cell_vts {LVT SLVT}
+set cell_vts {LVT SLVT RVT}
 set corner_tag SS
 set timing_corners {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* ASYNC* DHL* DLL*}
 
 # floorplan
-# The port band is 12 um, 2 um under the plan's estimate, because the lane
-# band between it and the B strip must hold eight lanes at 70%.
-set core_utilization 0.56
-set core_aspect 1.5
+# The outline is frozen as it was at RTL freeze, where the core was sized for
+# 56% utilization at placement at an aspect of 1.5: the specification's die
+# area limit holds the die at 113.40 x 169.02 um. The utilization now follows
+# the netlist. The port band is 12 um, 2 um under the plan's estimate,
+# because the lane band between it and the B strip must hold eight lanes at 70%.
+set core_size {111.24 166.86}
 set die_margin 1.08
 set port_band_width 12.0
 set pin_front_space 15.0
@@ -89,16 +91,16 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_offset 2.0
-set cts_setup_margin 0
+set cts_setup_margin 30
 set cts_hold_margin 5
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set macro_pin_strip {0.25 0.1}
-set route_setup_margin 0
+set route_setup_margin 30
 set route_hold_margin 10
-set eco_setup_margin 0
+set eco_setup_margin 30
 set eco_hold_margin 5
 set filler_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
 
