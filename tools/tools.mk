@@ -60,7 +60,7 @@ export EQUIV_JOB
 # Layout tool options beyond OpenROAD's commands, which the layout scripts
 # take from the environment. The skew bound keeps the tree builder from
 # spending skew on data paths.
-PNR_CTS_ARGS = -max_skew 25 -max_slew 60
+PNR_CTS_ARGS = -max_skew 25
 
 # testbench run of the RTL with the gate and macro probes, given the folder that holds files.f
 simulate_bench = $(SIMULATE) --cache $(1)/cache -f $(1)/files.f --top tmu_tb
