@@ -1,14 +1,27 @@
-run,stage,setup_slack_ps,tns_ps,hold_slack_ps,overflow,drc,cell_area_um2,record
-synth-first,synthesis,-253.6,-5673.8,,,,5399.8,synth-first.rst
-cts-leaf-macros,cts,92.1,0,3.2,,,6502.5,cts-macro-clocks.rst
-cts-root-macros,cts,92.2,0,1.2,,,6280.7,cts-macro-clocks.rst
-cts-gate-macros,cts,78.9,0,-0.1,,,6241.3,cts-macro-clocks.rst
-route-first,route,101.3,0,-2.5,0,268,,route-macro-pins.rst
-route-pin-strips,route,62.6,0,5.3,0,0,,route-macro-pins.rst
-signoff-first,signoff,71.0,0,5.9,0,0,6309.5,signoff-first.rst
-signoff-ports-hold,signoff,76.1,0,8.2,0,0,6350.4,signoff-ports-hold.rst
-signoff-final-flow,signoff,76.1,0,8.3,0,0,6361.5,signoff-ports-hold.rst
-signoff-clean-checkout,signoff,76.1,0,8.3,0,0,6361.5,signoff-clean-checkout.rst
-signoff-pass,signoff,70.0,0,8.3,0,0,6366.2,signoff-pass.rst
-signoff-subnormal-c,signoff,75.3,0,7.7,0,0,6383.3,signoff-subnormal-c.rst
-release-1.0,release,75.3,0,7.7,0,0,6383.3,release-1.0.rst
+run,stage,setup_slack_ps,tns_ps,hold_slack_ps,overflow,drc,cell_area_um2,logic_power_mw,record
+synth-first,synthesis,-253.6,-5673.8,,,,5399.8,,synth-first.rst
+cts-leaf-macros,cts,92.1,0,3.2,,,6502.5,,cts-macro-clocks.rst
+cts-root-macros,cts,92.2,0,1.2,,,6280.7,,cts-macro-clocks.rst
+cts-gate-macros,cts,78.9,0,-0.1,,,6241.3,,cts-macro-clocks.rst
+route-first,route,101.3,0,-2.5,0,268,,,route-macro-pins.rst
+route-pin-strips,route,62.6,0,5.3,0,0,,,route-macro-pins.rst
+signoff-first,signoff,71.0,0,5.9,0,0,6309.5,,signoff-first.rst
+signoff-ports-hold,signoff,76.1,0,8.2,0,0,6350.4,,signoff-ports-hold.rst
+signoff-final-flow,signoff,76.1,0,8.3,0,0,6361.5,,signoff-ports-hold.rst
+signoff-clean-checkout,signoff,76.1,0,8.3,0,0,6361.5,,signoff-clean-checkout.rst
+signoff-pass,signoff,70.0,0,8.3,0,0,6366.2,,signoff-pass.rst
+signoff-subnormal-c,signoff,75.3,0,7.7,0,0,6383.3,20.54,signoff-subnormal-c.rst
+release-1.0,release,75.3,0,7.7,0,0,6383.3,20.54,release-1.0.rst
+power-1.0,power,,,,,,,20.54,power-recovery.rst
+m1-loop-margin,power,85.8,0,9.2,,,,20.47,power-recovery.rst
+m2-rvt,power,36.3,0,7.4,,,,19.19,power-recovery.rst
+m3-tree-aim,power,72.3,0,8.3,,,,20.04,power-recovery.rst
+m4-rvt-lvt-tree,power,78.0,0,9.3,,,,19.73,power-recovery.rst
+m5-power-test,power,62.0,0,7.7,,,,19.34,power-recovery.rst
+m6-rvt-slvt-tree,power,70.5,0,9.1,,,,19.22,power-recovery.rst
+m9-margin-30,power,59.2,0,10.2,,,,18.92,power-recovery.rst
+m10-synthesis-power,power,86.2,0,10.3,,,,18.45,power-recovery.rst
+m11-margin-15,power,65.7,0,10.2,,,,18.43,power-recovery.rst
+m12-frozen-outline,power,60.2,0,10.9,,,,18.32,power-recovery.rst
+m14-tree-bound-18,power,68.1,0,11.2,,,,18.92,power-recovery.rst
+power-1.1,power,56.5,0,11.7,,,,18.78,power-recovery.rst
