@@ -4,7 +4,7 @@
 deliberate test bug: each fault rewrites a routed DEF in place, for a check that
 must then fail.
 
-  slvt-lanes  every LVT cell of the lanes becomes its SLVT twin
+  slvt-lanes  every LVT and RVT cell of the lanes becomes its SLVT twin
   unplace     the first placed cell of lane 2 loses its placement
   turn-macro  the fakeram7_256x32 bank placed FN (MY) is turned to N (R0)
 """
@@ -13,7 +13,7 @@ import re
 import sys
 
 # DEF escapes the brackets of instance names
-LANE_LVT = re.compile(r"^(\s*- g_lane\\\[\d+\\\]\S* \w+_ASAP7_75t_)L ")
+LANE_LVT_RVT = re.compile(r"^(\s*- g_lane\\\[\d+\\\]\S* \w+_ASAP7_75t_)[LR] ")
 LANE_2_PLACED = re.compile(r"^(\s*- g_lane\\\[2\\\]\S* \w+_ASAP7_75t_\w+ .*)\+ PLACED \( -?\d+ -?\d+ \) \w+ ;")
 TURNED_BANK = re.compile(r"^(\s*- \S+ fakeram7_256x32 \+ FIXED \( -?\d+ -?\d+ \)) FN ;")
 
@@ -30,7 +30,7 @@ def main():
     changed = []
     for index, line in enumerate(lines):
         if fault == "slvt-lanes":
-            new = LANE_LVT.sub(r"\1SL ", line)
+            new = LANE_LVT_RVT.sub(r"\1SL ", line)
         elif fault == "unplace":
             new = LANE_2_PLACED.sub(r"\1+ UNPLACED ;", line)
         else:
