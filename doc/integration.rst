@@ -4,7 +4,7 @@ Entiat-TMU integration notes
 Entiat-TMU is delivered as one hardened block, tmu, placed once for each core. These notes give what
 you need to place it, feed it and time it inside the core. The ports, registers and transfers are
 in the Entiat-TMU interface, and the design and its margins in the Entiat-TMU plan. Every figure
-below comes from the sign-off run release-1.0 (runs/release-1.0.rst) unless it names another run.
+below comes from the sign-off run release-1.1 (runs/release-1.1.rst) unless it names another run.
 
 Views
 -----
@@ -65,8 +65,9 @@ Power
 VDD and VSS are the M9 straps of the block's mesh, at an 8 µm pitch and 4 µm over the lanes. The
 block was signed off with bumps on a 50 µm pitch for each rail, the rails interleaved, each landing
 on the M9 straps under a 16 µm pad, and with the straps under each pad as the feed points. At the
-sustained workload it draws 55.7 mW, of which 35.2 mW is the macros' estimate, and the
-static drop is 2.52% on VDD and 1.97% on VSS at 0.7 V, against the specification's 3%. A
+sustained workload it draws 53.9 mW, of which 35.2 mW is the macros' estimate and 18.8 mW the
+logic (release 1.0: 55.7 and 20.5 mW), and the static drop is 2.51% on VDD and 1.97% on VSS at
+0.7 V, against the specification's 3%. A
 bump grid that leaves part of the block farther from its bumps than that arrangement raises the
 drop, and the core's own drop adds to the block's.
 
@@ -81,25 +82,28 @@ mean.
 Clock       Corner  Insertion delay, ps  Skew at the port
                                          registers, ps
 ==========  ======  ===================  ======================
-core_clk    SS      192.6                6.9
-core_clk    TT      146.0                6.2
-core_clk    FF      121.2                7.3
-ring_clk    SS      109.7                1.6
-ring_clk    TT      83.6                 1.1
-ring_clk    FF      69.4                 0.8
+core_clk    SS      182.3                9.2
+core_clk    TT      135.4                7.4
+core_clk    FF      110.6                7.7
+ring_clk    SS      109.4                0.6
+ring_clk    TT      84.2                 0.4
+ring_clk    FF      70.9                 0.6
 ==========  ======  ===================  ======================
 
-Over all 7,707 registers of core_clk the skew is 17.9 ps at SS. The macros are clocked 23 to 60
-ps ahead of the registers at SS, on purpose, so that their inputs need fewer hold buffers. Worst
-setup slack inside the block is +75.3 ps at SS and worst hold slack +7.7 ps at FF.
+Over all 7,707 registers of core_clk the skew is 21.5 ps at SS (``make clock-report``), and the
+slowest clock edge at a register is 29.7 ps at TT. The macros are clocked 18 to 58 ps ahead of the
+registers' mean at SS, on
+purpose, so that their inputs need fewer hold buffers. Worst setup slack inside the block is +56.5
+ps at SS and worst hold slack +11.7 ps at FF.
 
 The port budgets are the specification's: 530 ps for the op port, 590 ps for the tile write port,
 470 ps for the C read port and 2.5 ns for the ring, counted from the mean clock arrival at the
 port registers. Every data port has one buffer between the pin and its register. The timing models
 see only the clock at the block's pin, so a core that times the block by its models must launch and
 capture its interface registers with the block's insertion delay added, or it reads the port paths
-off by that much (see below). Hold has only +7.7 ps of margin at FF, so time the block flat with
-the core, or check the core's hold against the FF model, before you fix the core's own hold.
+off by that much (see below). Hold has +11.7 ps of margin at FF, and flat timing at a top reads
+hold inside a block a few picoseconds worse, so time the block flat with the core, or check the
+core's hold against the FF model, before you fix the core's own hold.
 
 Views read as the core reads them
 ---------------------------------
@@ -109,23 +113,38 @@ with the port budgets above, drivers of BUFx2_ASAP7_75t_L and loads of 5 fF, and
 group with flat timing of the routed netlist on the sign-off parasitics. The pins stand on their
 edges, in the interface's order, and the abstract and the models agree on all 1,138 signal pins.
 
-Worst slack of each port group in ps, model read at the block's pin against flat timing:
+Worst slack of each port group in ps, model read at the block's pin against flat timing, at each of
+the three corners (TT joined in release 1.1):
 
-===========  ================  ================  ================  ================
-Group        SS setup          SS hold           FF setup          FF hold
-             model / flat      model / flat      model / flat      model / flat
-===========  ================  ================  ================  ================
-op\_         105.8 / 249.5     −139.3 / 51.3     324.8 / 415.4     −93.0 / 27.5
-tw\_         69.3 / 158.9      −125.5 / 61.3     276.1 / 307.7     −93.3 / 24.8
-cr\_         157.9 / 368.9     −121.7 / 62.5     373.9 / 505.1     −89.2 / 26.2
-ring_in\_    2029.9 / 1999.3   −26.6 / 76.7      2216.0 / 2206.6   −26.7 / 38.2
-ring_out\_   2000.0 / 1935.2   29.2 / 127.8      2206.8 / 2182.6   1.3 / 63.7
-scan\_       75.3 / 286.1      −124.9 / 48.7     282.8 / 411.2     −89.9 / 22.4
-core_rst_n   1265.8 / 1100.3   false path        1245.0 / 1137.6   false path
-===========  ================  ================  ================  ================
+===========  =================  =================  =================
+Group        SS setup           TT setup           FF setup
+             model / flat       model / flat       model / flat
+===========  =================  =================  =================
+op\_         44.0 / 228.6       207.2 / 345.4      301.5 / 407.0
+tw\_         19.7 / 132.4       172.6 / 252.7      259.2 / 316.1
+cr\_         178.4 / 263.5      325.6 / 396.5      409.0 / 470.6
+ring_in\_    1808.3 / 1878.5    2014.2 / 2064.6    2128.1 / 2167.4
+ring_out\_   1861.1 / 1814.4    2040.5 / 2025.9    2143.0 / 2142.4
+scan\_       −15.5 / 185.0      162.0 / 310.0      261.9 / 381.4
+core_rst_n   1165.5 / 1034.0    1182.5 / 1083.7    1191.7 / 1110.1
+===========  =================  =================  =================
+
+===========  =================  =================  =================
+Group        SS hold            TT hold            FF hold
+             model / flat       model / flat       model / flat
+===========  =================  =================  =================
+op\_         −95.9 / 70.0       −72.8 / 51.3       −61.4 / 40.8
+tw\_         −101.9 / 63.9      −85.7 / 37.8       −79.8 / 21.5
+cr\_         −111.0 / 54.1      −88.5 / 34.6       −78.3 / 23.1
+ring_in\_    62.6 / 173.7       31.6 / 116.4       14.7 / 85.1
+ring_out\_   59.5 / 168.7       25.6 / 108.5       7.8 / 76.8
+scan\_       −113.7 / 48.7      −89.7 / 33.9       −83.2 / 18.4
+core_rst_n   false path         false path         false path
+===========  =================  =================  =================
 
 The difference between model and flat timing is the block's insertion delay, which the top sees
-only as latency inside the model (column "clock"). What remains is within a few picoseconds: the
+only as latency inside the model. What remains is at most +4.6 ps at SS, +1.1 ps at TT and +0.7 ps
+at FF on the model's optimistic side, against the read's tolerance of 10 ps: the
 models were written with the finish stage's parasitics while sign-off extracts afresh, and the
 model's hold tables are a little pessimistic at the core ports. The reset row keeps the delay of
 the clock port's driver, which its bound counts.

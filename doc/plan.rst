@@ -389,29 +389,48 @@ the block from a clean checkout to GDS and runs all of these.
 As built
 --------
 
-The estimates above were replaced by these measured figures of the release run release-1.0
-(runs/release-1.0.rst). The outline is frozen at these figures, and the die area is a limit of the
-specification. Since the freeze the RTL has changed for DR12, and its assertions now wait for their
-domain's reset, which leaves the netlist unchanged.
+The estimates above were replaced by these measured figures of the release run release-1.1
+(runs/release-1.1.rst), with release-1.0's beside them. The outline is frozen at the figures of RTL
+freeze, and the die area is a limit of the specification. Since the freeze the RTL has changed for
+DR12, its assertions wait for their domain's reset, and the flags that serve only those assertions
+stay out of synthesis; the last two left the netlist unchanged.
 
-======================================  ============================================
-Figure                                  As built
-======================================  ============================================
-cells at first synthesis                37,510, with 7,766 flops (runs/synth-first.rst)
-die                                     113.40 × 169.02 µm
-core                                    111.24 × 166.86 µm, 1.5 times as tall as wide
-utilization                             57.0% at placement, 58.5% routed
-placed cells                            41,880
-lane fences                             67.7 to 68.0% local density
-scan chains                             16 of 481 or 482 flops on core_clk, 1 of 59 on ring_clk
-setup slack at SS, hold slack at FF     +75.3 ps, +7.7 ps
-accumulate loop slack at SS             +325.3 to +369.8 ps, every lane
-hold buffers in front of the macros     60, with the macros clocked 23 to 60 ps early
-power at the workload                   55.7 mW, 35.2 mW of it in the macros (estimate)
-static drop                             VDD 2.52%, VSS 1.97% at 0.7 V
-======================================  ============================================
+======================================  ===================================  ===========================
+Figure                                  As built, release 1.1                release 1.0
+======================================  ===================================  ===========================
+cells at synthesis                      38,514, with 7,766 flops             37,050 (37,510 at first
+                                                                             synthesis, synth-first)
+die                                     113.40 × 169.02 µm                   the same
+core                                    111.24 × 166.86 µm, 1.5 times as     the same
+                                        tall as wide
+utilization                             57.8% at placement, 58.7% routed     57.0%, 58.5%
+placed cells                            42,612                               41,880
+threshold flavours                      RVT 93.4%, LVT 5.3%, SLVT 1.3%       LVT 97.3%, SLVT 2.7%
+lane fences                             69.2 to 69.8% of own cells, 70.5 to  67.7 to 68.0%
+                                        71.8% with added buffers
+scan chains                             16 of 481 or 482 flops on core_clk,  the same
+                                        1 of 59 on ring_clk
+setup slack at SS, hold slack at FF     +56.5 ps, +11.7 ps                   +75.3 ps, +7.7 ps
+accumulate loop slack at SS             +184.5 to +335.0 ps                             +325.3 to +369.8 ps
+hold buffers in front of the macros     212, 206 of them before B0           60
+logic power at the workload             18.78 mW                             20.54 mW
+power at the workload                   53.9 mW, 35.2 mW of it in the        55.7 mW, 35.2 mW of it in
+                                        macros (estimate)                    the macros (estimate)
+static drop                             VDD 2.51%, VSS 1.97%                             VDD 2.52%, VSS 1.97%
+======================================  ===================================  ===========================
 
-The planned size is corrected to the measured 41,880 placed cells. The 51,000 of the requirements
+Release 1.1 recovered logic power at the same function, clock, outline and workload
+(runs/power-recovery.rst). Synthesis reads the bench's workload and prices its power, and may use
+RVT cells, which it took for most of the logic and the registers; placement and repair price the
+same workload; repair aims 30 ps beyond the clock at SS, so that the slower cells keep the margin.
+The floorplan now takes the frozen core as given rather than sizing it from the netlist, so the
+larger netlist raised the utilization by 0.8 points. The lane fences stay sized from synthesis at
+the 70% of the Floorplan section, which the bands of the frozen outline just hold; placement repair
+and the tree add 0.5 to 2 points inside them, and the floorplan check judges each lane's own cells
+at 70% with a point for repair, and reports the rest.
+
+The planned size is corrected to the measured 41,880 placed cells of release 1.0 (42,612 in release
+1.1). The 51,000 of the requirements
 and of the Floorplan table were an estimate made before any synthesis, and the block already has
 eight lanes, the largest lane count that the specification allows. The difference lies in the
 lanes: first synthesis mapped the eight of them into 24,480 cells against the 32,000 assumed
