@@ -25,3 +25,4 @@ m11-margin-15,power,65.7,0,10.2,,,,18.43,power-recovery.rst
 m12-frozen-outline,power,60.2,0,10.9,,,,18.32,power-recovery.rst
 m14-tree-bound-18,power,68.1,0,11.2,,,,18.92,power-recovery.rst
 power-1.1,power,56.5,0,11.7,,,,18.78,power-recovery.rst
+release-1.1,release,56.5,0,11.7,0,0,6427.2,18.78,release-1.1.rst
