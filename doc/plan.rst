@@ -340,6 +340,71 @@ rail covering 12.5 to 25% of each layer and 25 to 40% over the lanes. It takes M
 measured figure of the workload on the final netlist, and the drop is first checked on the trial
 placement, before the outline freezes.
 
+Spares
+------
+
+The base layers carry spare cells, so that a fix found after tape-out can be made in metal and vias
+alone, without new base layers for the 32 copies on the die. A late fix in this design is most often
+a mask or enable bit, a gate on a valid or ready, an inverted condition, a select, or a flag or
+pipeline bit, so a cluster holds the cells below, 13 in two rows of 3.24 µm:
+
+=====  ===================  =====  =======================================================
+Kind   Cell                 Count  Serves
+=====  ===================  =====  =======================================================
+inv    INVx2_ASAP7_75t_R    2      an inverted condition, and with the AOI22 a 2:1 mux
+nand2  NAND2x1_ASAP7_75t_R  2      a mask or enable bit, an AND with an inverter
+nor2   NOR2x1_ASAP7_75t_R   2      a gate on a valid or ready, an OR term
+xor2   XOR2x1_ASAP7_75t_R   1      a compare bit or a conditional inversion
+aoi22  AOI22x1_ASAP7_75t_R  1      a 2:1 mux (with an inverter) or an AND-OR term
+buf    BUFx2_ASAP7_75t_R    2      hold delay, or a repeater on a longer wire
+flop   SDFHx1_ASAP7_75t_R   1      a flag, a pipeline stage or a copy of a register
+tie    TIELOx1_ASAP7_75t_R  2      one a row, holding every input of that row low
+=====  ===================  =====  =======================================================
+
+The kit has no 2:1 mux cell, so an AOI22 and an inverter stand in for one. The sizes are the
+smallest that the design itself may use, because its list of cells not to use bars the xp sizes.
+Every spare is RVT: most of the logic is RVT, a metal-only fix cannot change a threshold flavour,
+and RVT leaks least. A constant 1, when a fix needs one, is the output of a spare NAND2 left on its
+ties.
+
+Clusters stand within 20 µm of every register, measured as the Manhattan distance from the
+register's origin to the cluster's centre. Each fence box is divided into as few equal parts as keep
+every point of a part within that reach of the part's centre, and each part gets a cluster: two in
+each of lanes 1, 2, 5 and 6, three in lanes 3 and 4 and four in lanes 0 and 7, whose boxes include
+the strips beside the A and C macros, and three in the completion unit. A cluster in a fence joins
+the fence's group. Outside the fences the clusters stand on a grid of 16.2 µm, and points over a
+fence or a macro are dropped: ten in the port band, eight along the B fronts, where the tile write
+unit, the C read unit and the ring node sit, four above and four below the B macros, and two in
+each of the A and C channels. That makes 55 clusters. Each is placed at the nearest legal place to
+its point, clear of taps and macro halos, within 6 µm, and the placed cells around it are legalized
+again (they moved 1 µm at most).
+
+Every input of a spare gate hangs on the tie cell of its row, and its output stays open. The spare
+flop's D, SI and SE are tied low too. Its clock pin is on the clock net that most of the registers
+nearest to its cluster hang on before the tree is built, so that a fix to those registers finds
+their clock: the lane's gated clock in each lane fence, the gated clocks of the completion, tile
+write, C read and feeder units beside them, ring_clk at the ring node, and the free-running core_clk
+elsewhere. The tree builder then balances the spare flops with the registers around them. The spare
+flops are on no scan chain. The chains are stitched and balanced in placement, before the spares
+go in, and an unused spare only holds 0. A spare flop that a fix takes becomes a non-scan register,
+which the fix's record names; its SI, SE and QN can be joined to a chain in the same metal change if
+the test program needs it.
+
+The spare gates and ties are fixed and may not be touched by repair. The spare flops are fixed but
+stay free for the tree builder, which will not take a sink that it may not touch, and repair finds
+no timing path through them. The spare cells' names begin with spare\_, followed by the cluster,
+the kind and an index (spare_29_inv_1). The cell count, the Vt mix and the power breakdown list them
+apart, and ``make spare-map`` writes the spare map of the routed layout (instance, kind, place,
+region, clock and whether it is free) to views/tmu_spares.tsv.
+
+The 55 clusters hold 715 cells and 76.2 µm², 1.2% of the standard-cell area, which is the usual
+order for a block that may need several small fixes in each unit in its life. They add 0.4 points
+of utilization, leak 0.08 µW at TT and draw 43 µW at the workload, nearly all of it the 55 flops'
+clock pins; the tree's cells for them are counted with the tree (run release-1.2).
+
+A metal-only change is written in eco/NAME/change.eco and built by ``make eco-metal ECO=eco/NAME``
+(README, Metal-only ECO).
+
 Verification
 ------------
 

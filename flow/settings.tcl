@@ -85,6 +85,29 @@ set macro_power_mw {fakeram7_64x256 4.0 fakeram7_256x32 2.0 fakeregfile_128x64 2
 set supply_voltage 0.70
 set slow_supply_voltage 0.63
 
+# spares
+# Clusters of RVT spares, in two rows with a tie cell each, stand within
+# spare_reach of every register. The search takes a cluster up to
+# spare_search from its site to clear taps and halos.
+set spare_prefix spare_
+set spare_masters {
+  tie TIELOx1_ASAP7_75t_R
+  inv INVx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_rows {
+  {tie inv inv nand2 nand2 nor2 nor2}
+  {tie xor2 aoi22 buf buf flop}
+}
+set spare_pitch 16.2
+set spare_reach 20.0
+set spare_search 6.0
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL

@@ -398,11 +398,18 @@ set body {
     }
     lappend chain_lengths $length
   }
+
+  # leave out spare flops in no chain, whose scan pins are tied low by design
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-      incr scan_flops
-      if {![dict exists $chained [$inst getName]]} {
+      if {[dict exists $chained [$inst getName]]} {
+        incr scan_flops
+      } elseif {[string first $spare_prefix [$inst getName]] == 0} {
+        incr spare_flops
+      } else {
+        incr scan_flops
         set chains_ok 0
         lappend details "[$inst getName] is in no chain"
       }
@@ -410,7 +417,7 @@ set body {
   }
   set core_lengths [lrange $chain_lengths 0 [expr {$scan_chains_core - 1}]]
   set balanced [expr {$core_lengths ne "" && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
-  judge scan/chains $chains_ok "[llength $chain_lengths] chains over $scan_flops scan flops[expr {$details eq "" ? "" : ": [lrange $details 0 2]"}]"
+  judge scan/chains $chains_ok "[llength $chain_lengths] chains over $scan_flops scan flops, $spare_flops spare flops left out[expr {$details eq "" ? "" : ": [lrange $details 0 2]"}]"
   judge scan/balance $balanced "core_clk chains of $core_lengths flops, ring_clk chain of [lindex $chain_lengths end]"
 
   # lane fences

@@ -24,6 +24,8 @@ Kinds:
   logic repeaters    buffers and inverters of synthesis
   logic              every other cell with a function
   ties               tie cells
+  spare cells        every cell of the spare clusters (spare_*), used or free,
+                     their flops whole; they also make up the unit "spares"
 
 Usage: power_breakdown.py CELLS.tsv INSTANCES.tsv [--json FILE]
 """
@@ -38,12 +40,15 @@ MACROS = ("fakeram7_", "fakeregfile_")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 KINDS = ["flop clock pins", "flop data", "clock gates", "clock tree", "hold buffers", "port buffers",
-         "repair broadcast", "repair other", "logic repeaters", "logic", "ties"]
+         "repair broadcast", "repair other", "logic repeaters", "logic", "ties", "spare cells"]
+SPARE_PREFIX = "spare_"
 AGREEMENT = 0.01
 
 
 def unit_of(name):
     """Unit of a cell by its name, or the kind of cell that the layout added."""
+    if name.startswith(SPARE_PREFIX):
+        return "spares"
     match = re.match(r"^g_lane\[([0-9]+)\]\.u_lane\.", name)
     if match:
         return "lane " + match.group(1)
@@ -55,6 +60,8 @@ def unit_of(name):
 
 def kind_of(row):
     name, cell = row["instance"], row["cell"]
+    if name.startswith(SPARE_PREFIX):
+        return "spare cells"
     if row["register"] == "1":
         return None  # split below
     if cell.startswith("ICG"):

@@ -17,6 +17,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 TOKEN = re.compile(r"""
@@ -327,10 +328,14 @@ def trace(netlist):
         chains.append({"length": len(flops), "inverts": inversions % 2, "clock": expected, "flops": flops})
     registers = [inst for inst in netlist.instances
                  if SCAN_FLOP.match(inst.master) or OTHER_REGISTER.match(inst.master)]
-    missing = [inst.name for inst in registers if inst.name not in owner]
+
+    # leave out spare flops on no chain, whose scan pins are tied low by design
+    unchained = [inst.name for inst in registers if inst.name not in owner]
+    spares = [name for name in unchained if name.lstrip("\\").startswith(SPARE_PREFIX)]
+    missing = [name for name in unchained if name not in spares]
     if missing:
         errors.append(f"{len(missing)} registers are on no chain, among them {', '.join(missing[:5])}")
-    return chains, len(registers), errors
+    return chains, len(registers) - len(spares), len(spares), errors
 
 
 def write_include(path, source, chains):
@@ -385,7 +390,11 @@ def break_chain(netlist, chains, fault, index):
     first = first[:first_net.start()] + f".SI({second_net.group(1)} )" + first[first_net.end():]
     second = second[:second_net.start()] + f".SI({first_net.group(1)} )" + second[second_net.end():]
     note = f"SI of {middle.name} and {following.name} swapped on chain {index}"
-    return text[:middle.start] + first + text[middle.end:following.start] + second + text[following.end:], note
+
+    # splice both back in the netlist's order, which need not be the chain's
+    (early, early_text), (late, late_text) = sorted([(middle, first), (following, second)],
+                                                    key=lambda edit: edit[0].start)
+    return text[:early.start] + early_text + text[early.end:late.start] + late_text + text[late.end:], note
 
 
 def read_netlist(path):
@@ -411,7 +420,7 @@ def main():
     print(f"scan_chains: reading {options.netlist}")
     try:
         netlist = read_netlist(options.netlist)
-        chains, registers, errors = trace(netlist)
+        chains, registers, spares, errors = trace(netlist)
     except (OSError, NetlistError) as error:
         print(f"scan_chains: FAIL, {error}")
         return 1
@@ -419,6 +428,7 @@ def main():
         if chain:
             polarity = "inverted" if chain["inverts"] else "true"
             print(f"scan_chains: chain {index}: {chain['length']} flops on {chain['clock']}, output {polarity}")
+    print(f"scan_chains: left out {spares} spare flops ({SPARE_PREFIX}*), which are on no chain by design")
     for error in errors:
         print(f"scan_chains: {error}")
     if errors:
