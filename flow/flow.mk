@@ -542,3 +542,31 @@ power-breakdown:
 	scripts/power_breakdown.py $(POWER_DIR)/cells.tsv $(POWER_RUN)/power/instances.tsv \
 	  --json $(POWER_DIR)/breakdown.json | tee $(POWER_DIR)/breakdown.txt
 
+# metal-only ECO on the signed-off layout, as a variant of its own
+# The change in $(ECO)/change.eco connects free spares; the base's build is
+# only read.
+ECO = eco/drill
+ECO_NAME = $(notdir $(ECO))
+ECO_METAL_DIR = $(BUILD)/$(TOP)/eco-metal/$(ECO_NAME)
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)-eco-$(ECO_NAME)
+
+.PHONY: eco-metal eco-signoff
+
+eco-metal: $(ECO_METAL_DIR)/$(TOP).gds
+
+$(ECO_METAL_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/eco_metal.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
+	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINAL_DEF)
+
+$(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v &: $(ECO_METAL_DIR)/inputs.sha256
+	$(call run_stage,eco_metal,flow/eco_metal.tcl,$(ECO_METAL_DIR),STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb \
+	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco)
+	@grep '^ECO:' $(ECO_METAL_DIR)/eco_metal.log
+	@cat $(ECO_METAL_DIR)/timing_summary.rpt
+	$(STREAM_GDS) $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds > $(ECO_METAL_DIR)/stream.log 2>&1 \
+	  || { cat $(ECO_METAL_DIR)/stream.log; exit 1; }
+	@tail -1 $(ECO_METAL_DIR)/stream.log
+
+# sign-off of the ECO layout against the base, with the same limits
+eco-signoff: eco-metal
+	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_NAME) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)

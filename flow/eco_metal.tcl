@@ -1,0 +1,283 @@
+# Entiat-TMU metal-only ECO
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/helpers.tcl
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set out $::env(STAGE_OUTPUT)
+file mkdir $out
+
+# find a cell or net by its name as the netlist or the DEF writes it
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  set method [expr {$kind eq "cell" ? "findInst" : "findNet"}]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [$block $method $candidate]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  error "ECO: no $kind named $name"
+}
+
+# trace a clock pin back to its clock gate or its block pin
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[is_clock_gate $driver]} {
+      return [string map {\\ {}} [$driver getName]]
+    }
+    if {![is_tree_cell $driver]} {
+      break
+    }
+    set next NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  error "ECO: the clock of [[$iterm getInst] getName] reaches neither a gate nor a pin"
+}
+
+# list the free spares
+# A spare is free while its inputs hang on its own cluster's ties and its
+# output is open.
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}(\[0-9\]+)_(\[a-z0-9\]+)_\[0-9\]+\$" [$inst getName] -> cluster kind] || $kind eq "tie"} {
+    continue
+  }
+  set open 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set open 0
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" \
+        && ($net eq "NULL" || ![string match "${spare_prefix}${cluster}_tie_*" [$net getName]])} {
+      set open 0
+    }
+  }
+  if {$open} {
+    set clock [expr {$kind eq "flop" ? [clock_source [$inst findITerm CLK]] : "-"}]
+    dict set free [$inst getName] [list $kind $clock {*}[pin_location [lindex [$inst getITerms] 0]]]
+  }
+}
+puts "ECO: [dict size $free] free spares"
+
+# read the change
+# Lines: spare NAME KIND [CLOCK], disconnect CELL/PIN, connect CELL/PIN NET.
+# A NET written new:NAME is made by the change.
+set change_file $::env(ECO_CHANGE)
+set stream [open $change_file]
+set needs {}
+set edits {}
+set line_number 0
+while {[gets $stream line] >= 0} {
+  incr line_number
+  set line [string trim [regsub {#.*$} $line {}]]
+  if {$line eq ""} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    spare {
+      if {[llength $words] ni {3 4} || ![dict exists $spare_masters [lindex $words 2]] || [lindex $words 2] eq "tie"} {
+        error "ECO: $change_file:$line_number: expected spare NAME KIND \[CLOCK\], with KIND one of the spare kinds"
+      }
+      if {([lindex $words 2] eq "flop") != ([llength $words] == 4)} {
+        error "ECO: $change_file:$line_number: a flop, and only a flop, names its clock (a clock pin or a clock gate)"
+      }
+      lappend needs [lrange $words 1 end]
+    }
+    disconnect {
+      if {[llength $words] != 2} {
+        error "ECO: $change_file:$line_number: expected disconnect CELL/PIN"
+      }
+      lappend edits $words
+    }
+    connect {
+      if {[llength $words] != 3} {
+        error "ECO: $change_file:$line_number: expected connect CELL/PIN NET"
+      }
+      lappend edits $words
+    }
+    default {
+      error "ECO: $change_file:$line_number: unknown word [lindex $words 0]"
+    }
+  }
+}
+close $stream
+if {$edits eq ""} {
+  error "ECO: $change_file holds no connection to make or break"
+}
+
+# split CELL/PIN, where CELL may be a spare of the change
+proc split_pin {text} {
+  set cut [string last / $text]
+  if {$cut < 1} {
+    error "ECO: $text is not CELL/PIN"
+  }
+  list [string range $text 0 [expr {$cut - 1}]] [string range $text [expr {$cut + 1}] end]
+}
+
+# pick the nearest free spare for each need
+# Its target is the middle of the other cells' pins on the nets that the
+# change gives it.
+set chosen [dict create]
+foreach need $needs {
+  lassign $need name kind clock
+  set nets {}
+  foreach edit $edits {
+    if {[lindex $edit 0] eq "connect" && [lindex [split_pin [lindex $edit 1]] 0] eq $name} {
+      lappend nets [lindex $edit 2]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach net_name $nets {
+    if {[string match new:* $net_name]} {
+      foreach edit $edits {
+        lassign [split_pin [lindex $edit 1]] cell pin
+        if {[lindex $edit 0] eq "connect" && [lindex $edit 2] eq $net_name && ![dict exists $chosen $cell] \
+            && [lsearch -index 0 $needs $cell] < 0} {
+          lassign [pin_location [[find_named cell $cell] findITerm $pin]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    } else {
+      foreach iterm [[find_named net $net_name] getITerms] {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {$xs eq ""} {
+    error "ECO: spare $name meets no placed cell, so there is nothing to place it near"
+  }
+  set target_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set target_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best ""
+  dict for {spare facts} $free {
+    lassign $facts spare_kind spare_clock x y
+    if {$spare_kind ne $kind || ($kind eq "flop" && $spare_clock ne $clock)} {
+      continue
+    }
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $spare $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free $kind spare[expr {$kind eq "flop" ? " on $clock" : ""}] is left for $name"
+  }
+  lassign $best spare distance
+  dict unset free $spare
+  dict set chosen $name $spare
+  [$block findInst $spare] setDoNotTouch 0
+  puts [format "ECO: %s takes %s, %.1f um from its target %.1f %.1f" $name $spare $distance $target_x $target_y]
+}
+
+# make the change and note every net whose pins it moves
+global_route -start_incremental
+set touched [dict create]
+set made [dict create]
+foreach edit $edits {
+  lassign $edit verb pin_text net_name
+  lassign [split_pin $pin_text] cell pin
+  if {[dict exists $chosen $cell]} {
+    set cell [dict get $chosen $cell]
+  }
+  set iterm [[find_named cell $cell] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: $cell has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch 1
+    } else {
+      $iterm disconnect
+    }
+  }
+  if {$verb eq "connect"} {
+    if {[string match new:* $net_name]} {
+      set short [string range $net_name 4 end]
+      if {![dict exists $made $short]} {
+        if {[$block findNet $short] ne "NULL"} {
+          error "ECO: a net named $short exists already"
+        }
+        dict set made $short [odb::dbNet_create $block $short]
+      }
+      set net [dict get $made $short]
+    } else {
+      set net [find_named net $net_name]
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+  puts "ECO: $verb [[$iterm getInst] getName]/$pin[expr {$verb eq "connect" ? " to [$net getName]" : ""}]"
+}
+
+# take the wires off the touched nets and route them again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: rerouting [dict size $touched] nets: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set antenna_faults [check_antennas -report_file $out/antenna.rpt]
+puts "Antenna faults: $antenna_faults"
+check_placement -verbose
+
+# record the spares that the change took
+set record [open $out/eco.rpt w]
+puts $record [format "%-12s %-24s %-8s %9s %9s" need spare kind x_um y_um]
+dict for {name spare} $chosen {
+  set inst [$block findInst $spare]
+  lassign [box_of [$inst getBBox]] x y
+  puts $record [format "%-12s %-24s %-8s %9.3f %9.3f" $name $spare [lindex [lsearch -inline -index 0 $needs $name] 1] $x $y]
+}
+puts $record "nets rerouted: [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  puts $record "  $name"
+}
+close $record
+
+# save
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog -remove_cells $physical_only_cells $out/$design.v
+
+# time the result
+read_extraction $out/$design.spef
+report_stage_timing $out/timing_summary.rpt
+report_macro_hold $out/macro_hold.rpt
