@@ -200,6 +200,32 @@ foreach need $needs {
   puts [format "ECO: %s takes %s, %.1f um from its target %.1f %.1f" $name $spare $distance $target_x $target_y]
 }
 
+# time the base through the pins that the change reconnects
+proc report_pin_slacks {pins file} {
+  set stream [open $file w]
+  puts $stream [format "%-48s %14s %14s" pin setup_slow_ps hold_fast_ps]
+  foreach pin $pins {
+    set found [sta::find_pin $pin]
+    set slacks {}
+    foreach {side corner} {max slow min fast} {
+      set paths [find_timing_paths -through $found -path_delay $side -scenes $corner -group_path_count 1]
+      lappend slacks [expr {$paths eq "" ? "untimed" : [format %.1f [get_property [lindex $paths 0] slack]]}]
+    }
+    puts $stream [format "%-48s %14s %14s" [string map {\\ {}} $pin] {*}$slacks]
+  }
+  close $stream
+}
+set watched {}
+foreach edit $edits {
+  lassign [split_pin [lindex $edit 1]] cell pin
+  if {[lsearch -index 0 $needs $cell] < 0} {
+    lappend watched "[[find_named cell $cell] getName]/$pin"
+  }
+}
+set watched [lsort -unique $watched]
+read_extraction $out/base.spef
+report_pin_slacks $watched $out/pins_before.rpt
+
 # make the change and note every net whose pins it moves
 global_route -start_incremental
 set touched [dict create]
@@ -277,7 +303,15 @@ write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog -remove_cells $physical_only_cells $out/$design.v
 
-# time the result
+# time the result, through the same pins and the spares' inputs
 read_extraction $out/$design.spef
 report_stage_timing $out/timing_summary.rpt
 report_macro_hold $out/macro_hold.rpt
+dict for {name spare} $chosen {
+  foreach iterm [[$block findInst $spare] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match "${spare_prefix}*_tie_*" [[$iterm getNet] getName]]} {
+      lappend watched "$spare/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report_pin_slacks $watched $out/pins_after.rpt
