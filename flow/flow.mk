@@ -425,6 +425,14 @@ spare-map: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_DIR)
 	scripts/spare_map.py $(FINAL_DEF) $(SPARE_MAP) --reach-um $(SPARE_REACH_UM)
 
+# picture of the clusters over the floorplan, marked by their flop's clock
+.PHONY: spare-picture
+
+spare-picture: $(FINAL_DIR)/spares.png
+
+$(FINAL_DIR)/spares.png: $(SPARE_MAP) scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(FINAL_DEF) $(SPARE_MAP) $@
+
 $(SPARE_MAP): $(FINAL_DEF) scripts/spare_map.py
 	@mkdir -p $(dir $@)
 	scripts/spare_map.py $(FINAL_DEF) $@ --map-only
@@ -568,5 +576,7 @@ $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).
 	@tail -1 $(ECO_METAL_DIR)/stream.log
 
 # sign-off of the ECO layout against the base, with the same limits
+SIGNOFF_JOBS = $(THREADS)
+
 eco-signoff: eco-metal
-	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_NAME) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
