@@ -367,9 +367,10 @@ Every spare is RVT: most of the logic is RVT, a metal-only fix cannot change a t
 and RVT leaks least. A constant 1, when a fix needs one, is the output of a spare NAND2 left on its
 ties.
 
-Clusters stand within 20 µm of every register, measured as the Manhattan distance from the
-register's origin to the cluster's centre. Each fence box is divided into as few equal parts as keep
-every point of a part within that reach of the part's centre, and each part gets a cluster: two in
+Every register has a cluster within 22 µm, measured as the Manhattan distance from the register's
+origin to the cluster's centre. Each fence box is divided into as few equal parts as keep every
+point of a part within 20 µm of the part's centre, which leaves 2 µm for the cluster's legal place,
+and each part gets a cluster: two in
 each of lanes 1, 2, 5 and 6, three in lanes 3 and 4 and four in lanes 0 and 7, whose boxes include
 the strips beside the A and C macros, and three in the completion unit. A cluster in a fence joins
 the fence's group. Outside the fences the clusters stand on a grid of 16.2 µm, and points over a
