@@ -37,12 +37,33 @@ def window_of(path, die, columns, rows):
     return ranked[0][0], ranked[0][1], second
 
 
+def cell_windows(path, die, columns, rows):
+    """Standard cells with a function, fill and taps left out, by the window of their origin."""
+    text = open(path, encoding="utf-8").read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^\s*COMPONENTS \d+ ;(.*?)^\s*END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise ValueError(f"{path} has no units or no COMPONENTS section")
+    scale = int(units.group(1))
+    counts = {}
+    for master, x, y in re.findall(r"^\s*- \S+ (\w+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                   section.group(1), re.M):
+        if not master.endswith(("_R", "_L", "_SL")) or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        window = (int(int(x) / scale / (die[0] / columns)), int(int(y) / scale / (die[1] / rows)))
+        counts[window] = counts.get(window, 0) + 1
+    if not counts:
+        raise ValueError(f"{path} places no standard cell")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", nargs="+", help="sign-off output folders of DRC draws")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--json", help="write the windows of each draw here")
+    parser.add_argument("--layout", help="routed DEF, to sort the windows not covered by whether they hold cells")
     options = parser.parse_args()
 
     # read each draw's clips
@@ -83,6 +104,16 @@ def main():
         print(f"{row:3d} {line}")
     missing = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in covered]
     print("drc_windows: not covered (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    if options.layout:
+        try:
+            cells = cell_windows(options.layout, options.die, columns, rows)
+        except (OSError, ValueError) as error:
+            print(f"drc_windows: FAIL, {error}")
+            return 1
+        with_cells = [window for window in missing if cells.get(window, 0) > 0]
+        print(f"drc_windows: {len(with_cells)} windows not covered hold standard cells: "
+              + " ".join(f"{c},{r}" for c, r in with_cells))
+        print(f"drc_windows: {len(missing) - len(with_cells)} windows not covered hold none")
     if options.json:
         json.dump({folder: [list(cell) for cell in cells] for folder, cells in draws.items()},
                   open(options.json, "w"), indent=1)
