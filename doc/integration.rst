@@ -4,7 +4,7 @@ Entiat-TMU integration notes
 Entiat-TMU is delivered as one hardened block, tmu, placed once for each core. These notes give what
 you need to place it, feed it and time it inside the core. The ports, registers and transfers are
 in the Entiat-TMU interface, and the design and its margins in the Entiat-TMU plan. Every figure
-below comes from the sign-off run release-1.1 (runs/release-1.1.rst) unless it names another run.
+below comes from the sign-off run release-1.2 (runs/release-1.2.rst) unless it names another run.
 
 Views
 -----
@@ -23,6 +23,9 @@ tmu_SS.lib, _TT, _FF   views/       timing model of the routed layout with the f
                                     parasitics, each corner in a session of its own
 tmu_func.sdc           views/       constraints of the functional mode, written by the timer
 tmu_shift.sdc          views/       constraints of the scan shift mode, written by the timer
+tmu_spares.tsv         views/       spare map of the routed layout: each spare cell's
+                                    kind, master, place, cluster, region, clock and
+                                    whether it is free
 tmu_loops.rpt          no           per-lane accumulate-loop report at SS with 5% OCV on the
                                     sign-off parasitics
 tmu.v                  no           routed netlist, scan chains included
@@ -65,8 +68,8 @@ Power
 VDD and VSS are the M9 straps of the block's mesh, at an 8 µm pitch and 4 µm over the lanes. The
 block was signed off with bumps on a 50 µm pitch for each rail, the rails interleaved, each landing
 on the M9 straps under a 16 µm pad, and with the straps under each pad as the feed points. At the
-sustained workload it draws 53.9 mW, of which 35.2 mW is the macros' estimate and 18.8 mW the
-logic (release 1.0: 55.7 and 20.5 mW), and the static drop is 2.51% on VDD and 1.97% on VSS at
+sustained workload it draws 53.8 mW, of which 35.2 mW is the macros' estimate and 18.6 mW the
+logic (release 1.0: 55.7 and 20.5 mW), and the static drop is 2.51% on VDD and 1.96% on VSS at
 0.7 V, against the specification's 3%. A
 bump grid that leaves part of the block farther from its bumps than that arrangement raises the
 drop, and the core's own drop adds to the block's.
@@ -75,33 +78,33 @@ Clocks and timing
 -----------------
 
 The insertion delays below are the mean clock arrival at the registers that the ports reach (1,634
-on core_clk and 55 on ring_clk), and the skew is the largest distance of one of them from that
+on core_clk and 56 on ring_clk), and the skew is the largest distance of one of them from that
 mean.
 
 ==========  ======  ===================  ======================
 Clock       Corner  Insertion delay, ps  Skew at the port
                                          registers, ps
 ==========  ======  ===================  ======================
-core_clk    SS      182.3                9.2
-core_clk    TT      135.4                7.4
-core_clk    FF      110.6                7.7
-ring_clk    SS      109.4                0.6
-ring_clk    TT      84.2                 0.4
-ring_clk    FF      70.9                 0.6
+core_clk    SS      166.5                10.9
+core_clk    TT      125.8                9.0
+core_clk    FF      104.3                7.5
+ring_clk    SS      112.0                3.0
+ring_clk    TT      85.2                 2.8
+ring_clk    FF      70.8                 2.8
 ==========  ======  ===================  ======================
 
-Over all 7,707 registers of core_clk the skew is 21.5 ps at SS (``make clock-report``), and the
-slowest clock edge at a register is 29.7 ps at TT. The macros are clocked 18 to 58 ps ahead of the
-registers' mean at SS, on
-purpose, so that their inputs need fewer hold buffers. Worst setup slack inside the block is +56.5
-ps at SS and worst hold slack +11.7 ps at FF.
+Over all 7,760 registers of core_clk, the 53 spare flops on it included, the skew is 20.6 ps at SS
+(``make clock-report``), and the slowest clock edge at a register is 33.4 ps. The macros are
+clocked 13 to 36 ps ahead of the registers' mean at SS, on purpose, so that their inputs need fewer
+hold buffers. Worst setup slack inside the block is +78.2 ps at SS and worst hold slack +11.1 ps at
+FF.
 
 The port budgets are the specification's: 530 ps for the op port, 590 ps for the tile write port,
 470 ps for the C read port and 2.5 ns for the ring, counted from the mean clock arrival at the
 port registers. Every data port has one buffer between the pin and its register. The timing models
 see only the clock at the block's pin, so a core that times the block by its models must launch and
 capture its interface registers with the block's insertion delay added, or it reads the port paths
-off by that much (see below). Hold has +11.7 ps of margin at FF, and flat timing at a top reads
+off by that much (see below). Hold has +11.1 ps of margin at FF, and flat timing at a top reads
 hold inside a block a few picoseconds worse, so time the block flat with the core, or check the
 core's hold against the FF model, before you fix the core's own hold.
 
@@ -114,40 +117,50 @@ group with flat timing of the routed netlist on the sign-off parasitics. The pin
 edges, in the interface's order, and the abstract and the models agree on all 1,138 signal pins.
 
 Worst slack of each port group in ps, model read at the block's pin against flat timing, at each of
-the three corners (TT joined in release 1.1):
+the three corners:
 
 ===========  =================  =================  =================
 Group        SS setup           TT setup           FF setup
              model / flat       model / flat       model / flat
 ===========  =================  =================  =================
-op\_         44.0 / 228.6       207.2 / 345.4      301.5 / 407.0
-tw\_         19.7 / 132.4       172.6 / 252.7      259.2 / 316.1
-cr\_         178.4 / 263.5      325.6 / 396.5      409.0 / 470.6
-ring_in\_    1808.3 / 1878.5    2014.2 / 2064.6    2128.1 / 2167.4
-ring_out\_   1861.1 / 1814.4    2040.5 / 2025.9    2143.0 / 2142.4
-scan\_       −15.5 / 185.0      162.0 / 310.0      261.9 / 381.4
-core_rst_n   1165.5 / 1034.0    1182.5 / 1083.7    1191.7 / 1110.1
+op\_         61.2 / 174.8       217.2 / 306.4      306.4 / 380.2
+tw\_         9.1 / 141.7        161.8 / 258.2      248.6 / 321.2
+cr\_         151.0 / 261.4      305.0 / 396.6      391.7 / 472.7
+ring_in\_    1775.7 / 1873.9    1991.0 / 2060.9    2111.9 / 2163.4
+ring_out\_   1850.8 / 1815.3    2032.5 / 2028.2    2137.5 / 2144.0
+scan\_       1.9 / 188.9        170.1 / 310.7      264.1 / 376.3
+core_rst_n   1165.8 / 1038.8    1184.5 / 1086.3    1195.0 / 1111.7
 ===========  =================  =================  =================
 
 ===========  =================  =================  =================
 Group        SS hold            TT hold            FF hold
              model / flat       model / flat       model / flat
 ===========  =================  =================  =================
-op\_         −95.9 / 70.0       −72.8 / 51.3       −61.4 / 40.8
-tw\_         −101.9 / 63.9      −85.7 / 37.8       −79.8 / 21.5
-cr\_         −111.0 / 54.1      −88.5 / 34.6       −78.3 / 23.1
-ring_in\_    62.6 / 173.7       31.6 / 116.4       14.7 / 85.1
-ring_out\_   59.5 / 168.7       25.6 / 108.5       7.8 / 76.8
-scan\_       −113.7 / 48.7      −89.7 / 33.9       −83.2 / 18.4
+op\_         −70.0 / 81.4       −58.7 / 55.5       −56.7 / 38.9
+tw\_         −109.5 / 40.6      −90.8 / 22.1       −83.6 / 11.1
+cr\_         −84.2 / 67.9       −74.4 / 38.7       −73.3 / 21.6
+ring_in\_    63.2 / 179.3       33.8 / 121.8       17.2 / 89.4
+ring_out\_   53.3 / 168.9       21.8 / 108.6       5.0 / 76.2
+scan\_       −100.4 / 47.2      −82.3 / 30.7       −77.6 / 17.7
 core_rst_n   false path         false path         false path
 ===========  =================  =================  =================
 
 The difference between model and flat timing is the block's insertion delay, which the top sees
-only as latency inside the model. What remains is at most +4.6 ps at SS, +1.1 ps at TT and +0.7 ps
+only as latency inside the model. What remains is at most +4.5 ps at SS, +1.6 ps at TT and +1.2 ps
 at FF on the model's optimistic side, against the read's tolerance of 10 ps: the
 models were written with the finish stage's parasitics while sign-off extracts afresh, and the
 model's hold tables are a little pessimistic at the core ports. The reset row keeps the delay of
 the clock port's driver, which its bound counts.
+
+Spares and ECOs
+---------------
+
+The base layers hold 715 spare cells in 55 clusters, within 22 µm of every register of the block,
+and views/tmu_spares.tsv lists them. A fix after tape-out is made in metal and vias only, so the
+32 copies keep their base layers, and the block's abstract, pins and outline stay as they are. The
+timing views of a changed block are written again from its own layout, and its sign-off shows with
+a [frozen] table that no base layer, pin or tree cell moved. A used spare flop is on no scan chain
+unless the change joins it to one, and the change's record says which.
 
 Resets
 ------
@@ -165,4 +178,4 @@ to scan_out[n] on core_clk with 481 or 482 flops, and chain 16 on ring_clk with 
 chains are stitched by placement, so their order is that of the routed netlist, which
 tests/scan/scan_chains.py traces. Every flop is a SDFHx1 with an inverting output, so a chain of odd
 length inverts its data. Every clock gate is open while scan_en is high. In functional mode hold
-scan_en at 0.
+scan_en at 0. The 55 spare flops are on no chain, their SI and SE tied low.

@@ -455,35 +455,43 @@ the block from a clean checkout to GDS and runs all of these.
 As built
 --------
 
-The estimates above were replaced by these measured figures of the release run release-1.1
-(runs/release-1.1.rst), with release-1.0's beside them. The outline is frozen at the figures of RTL
+The estimates above were replaced by these measured figures of the release run release-1.2
+(runs/release-1.2.rst), with release-1.1's beside them. The outline is frozen at the figures of RTL
 freeze, and the die area is a limit of the specification. Since the freeze the RTL has changed for
 DR12, its assertions wait for their domain's reset, and the flags that serve only those assertions
-stay out of synthesis; the last two left the netlist unchanged.
+stay out of synthesis; the last two left the netlist unchanged. Release 1.2 changed no RTL.
 
 ======================================  ===================================  ===========================
-Figure                                  As built, release 1.1                release 1.0
+Figure                                  As built, release 1.2                release 1.1
 ======================================  ===================================  ===========================
-cells at synthesis                      38,514, with 7,766 flops             37,050 (37,510 at first
-                                                                             synthesis, synth-first)
+cells at synthesis                      38,514, with 7,766 flops             the same
 die                                     113.40 × 169.02 µm                   the same
 core                                    111.24 × 166.86 µm, 1.5 times as     the same
                                         tall as wide
-utilization                             57.8% at placement, 58.7% routed     57.0%, 58.5%
-placed cells                            42,612                               41,880
-threshold flavours                      RVT 93.4%, LVT 5.3%, SLVT 1.3%       LVT 97.3%, SLVT 2.7%
-lane fences                             69.2 to 69.8% of own cells, 70.5 to  67.7 to 68.0%
-                                        71.8% with added buffers
+utilization                             58.2% at placement with the spares,  57.8%, 58.7%
+                                        58.8% routed
+placed cells                            42,778, 715 of them spares           42,612
+spare cells                             715 in 55 clusters, 76.2 µm²         none
+threshold flavours                      RVT 92.2%, LVT 6.3%, SLVT 1.5%       RVT 93.4%, LVT 5.3%,
+                                                                             SLVT 1.3%
+lane fences                             69.3 to 70.1% of own cells, 71.0 to  69.2 to 69.8%, 70.5 to
+                                        72.5% with added buffers and spares  71.8%
 scan chains                             16 of 481 or 482 flops on core_clk,  the same
-                                        1 of 59 on ring_clk
-setup slack at SS, hold slack at FF     +56.5 ps, +11.7 ps                   +75.3 ps, +7.7 ps
-accumulate loop slack at SS             +184.5 to +335.0 ps                             +325.3 to +369.8 ps
-hold buffers in front of the macros     212, 206 of them before B0           60
-logic power at the workload             18.78 mW                             20.54 mW
-power at the workload                   53.9 mW, 35.2 mW of it in the        55.7 mW, 35.2 mW of it in
+                                        1 of 59 on ring_clk, spares on none
+setup slack at SS, hold slack at FF     +78.2 ps, +11.1 ps                   +56.5 ps, +11.7 ps
+accumulate loop slack at SS             +271.0 to +319.8 ps                  +184.5 to +335.0 ps
+hold buffers in front of the macros     50, 35 of them before B0             212
+logic power at the workload             18.65 mW                             18.78 mW
+power at the workload                   53.8 mW, 35.2 mW of it in the        53.9 mW, 35.2 mW of it in
                                         macros (estimate)                    the macros (estimate)
-static drop                             VDD 2.51%, VSS 1.97%                             VDD 2.52%, VSS 1.97%
+static drop                             VDD 2.51%, VSS 1.96%                 VDD 2.51%, VSS 1.97%
 ======================================  ===================================  ===========================
+
+Release 1.2 added the spares of section Spares to the base layers and built the layout again
+around them, with the same flow settings. Their stage fixes the clusters after placement and
+legalizes the cells around them, so the tree, repair and routing differ from 1.1's. Setup and the
+loops came out wider and hold 0.6 ps narrower, and the macros' hold took fewer buffers, by the
+ordinary scatter of a new layout rather than by a change of method.
 
 Release 1.1 recovered logic power at the same function, clock, outline and workload
 (runs/power-recovery.rst). Synthesis reads the bench's workload and prices its power, and may use

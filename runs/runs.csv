@@ -26,3 +26,7 @@ m12-frozen-outline,power,60.2,0,10.9,,,,18.32,power-recovery.rst
 m14-tree-bound-18,power,68.1,0,11.2,,,,18.92,power-recovery.rst
 power-1.1,power,56.5,0,11.7,,,,18.78,power-recovery.rst
 release-1.1,release,56.5,0,11.7,0,0,6427.2,18.78,release-1.1.rst
+spares-s1,signoff partial,78.2,0,11.1,,,6441.7,18.65,release-1.2.rst
+eco-drill-1,eco signoff,78.2,0,11.1,,0,6441.7,18.65,eco-drill.rst
+eco-drill,eco signoff,78.2,0,11.1,,0,6441.7,18.65,eco-drill.rst
+release-1.2,release,78.2,0,11.1,0,0,6441.7,18.65,release-1.2.rst
