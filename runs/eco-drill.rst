@@ -111,7 +111,11 @@ placed cells                    42,778                  42,778
 Not checked
 -----------
 
-Sign-off's DRC runs the deck on 41 of the die's 204 windows. Its draw on the drill's GDS reached
-the window of the lane 2 change and one of the two windows of the completion unit change, but
-neither window of the ring node change; the router's own check of those wires found nothing. The
-drill used one spare flop only, which was on ring_clk, and no spare on a gated clock.
+Sign-off's DRC runs the deck on 41 of the die's 204 windows a draw. The wires of the change lie in
+six windows (column,row of 9.45 × 9.94 µm): 2,8 for lane 2, 7,1 and 8,1 for the completion unit,
+and 7,5, 8,5 and 8,6 for the ring node. The sign-off run's draw reached 2,8 and 7,1. Ten more draws
+on the drill's GDS (``signoff run signoff/tmu_eco.toml -D eco=drill --only drc --seed N``, seeds 2
+to 11, all with 0 markers) reached 8,1, 8,5 and 8,6 as well, but no draw reached 7,5, which holds
+the spare flop and the ends of its tie and D nets; 17 draws on the base never reached it either.
+The router's own check of those wires found nothing. The drill used one spare flop only, which was
+on ring_clk, and no spare on a gated clock.

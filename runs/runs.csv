@@ -30,3 +30,5 @@ spares-s1,signoff partial,78.2,0,11.1,,,6441.7,18.65,release-1.2.rst
 eco-drill-1,eco signoff,78.2,0,11.1,,0,6441.7,18.65,eco-drill.rst
 eco-drill,eco signoff,78.2,0,11.1,,0,6441.7,18.65,eco-drill.rst
 release-1.2,release,78.2,0,11.1,0,0,6441.7,18.65,release-1.2.rst
+drc-draws-1.2,drc seeds 2 to 17,,,,,0,,,release-1.2.rst
+eco-drill-drc,drc seeds 2 to 11,,,,,0,,,eco-drill.rst
