@@ -1,11 +1,12 @@
 # Entiat-TMU tool commands
 
-# synthesis
+# synthesis of the base RTL, and of any list of sources into a folder
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
-  -top $(TOP) -out $(SYNTH_DIR) -threads $(THREADS) -sdc $(SYNTH_SDC) \
+synthesize = gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) \
+  -top $(TOP) -out $(1) -threads $(THREADS) -sdc $(SYNTH_SDC) \
   -libs "$(SS_LIBS) $(MACRO_LIBS)" -lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-  -sources "$(RTL_FILES)" -activity $(WORKLOAD_VCD)
+  -sources "$(2)" -activity $(WORKLOAD_VCD)
+SYNTHESIZE = $(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # place and route, followed by a script and its words
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
