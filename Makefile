@@ -17,6 +17,8 @@ EARLY_DEF = $(PLACED_DEF)
 EARLY_OUT = $(BUILD)/$(TOP)/early
 
 # sources and constraints
+# The RTL is that of the base layers of release 1.2. A change that went into
+# the released layout in metal patches a copy of it (ECO below).
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 
@@ -73,6 +75,44 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@echo "synth: wrote $@"
 
+# RTL of the released layout: a copy of the base RTL with the patch of the change
+# that went in as a metal-only ECO, its design file, and its synthesis, which
+# sign-off compares with the ECO's netlist.
+ECO = eco/status_dropped
+ECO_NAME = $(if $(ECO),$(notdir $(ECO)),base)
+ECO_RTL_DIR = $(BUILD)/$(TOP)/eco-rtl/$(ECO_NAME)
+ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_RTL_DIR)/%)
+ECO_PATCH = $(wildcard $(ECO)/rtl.patch)
+ECO_DESIGN = $(ECO_RTL_DIR)/design.json
+ECO_SYNTH_DIR = $(ECO_RTL_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTHESIZE = $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_DESIGN)
+
+$(ECO_RTL_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ 'eco-rtl $(ECO)' design.json scripts/eco_design.py $(RTL_FILES) $(ECO_PATCH)
+
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_RTL_DIR)/inputs.sha256
+	@echo "eco-rtl: the base RTL$(if $(ECO_PATCH), with $(ECO_PATCH)) into $(ECO_RTL_DIR)"
+	@rm -rf $(ECO_RTL_DIR)/rtl
+	@tar cf - $(RTL_FILES) | tar xf - -C $(ECO_RTL_DIR)
+	$(if $(ECO_PATCH),patch -p1 --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $(ECO_PATCH))
+	scripts/eco_design.py design.json $(ECO_RTL_DIR) $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(WORKLOAD_VCD) FORCE
+	@$(STAMP) $@ '$(ECO_SYNTHESIZE)' $(SYNTH_SCRIPT) $(SDC_FILES) $(ECO_RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) \
+	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WORKLOAD_VCD)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "eco-synth: $(TOP) from $(ECO_RTL_DIR) into $(ECO_SYNTH_DIR), log in synth.log"
+	@$(ECO_SYNTHESIZE) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	@echo "eco-synth: wrote $@"
+
 $(SYNTH_DIR)/vt_mix.txt: $(SYNTH_NETLIST)
 	scripts/vt_mix.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -100,17 +140,17 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@echo "equiv: PASS, $(EQUIV_NETLIST) equals the RTL" | tee $@
 
 # testbench on the RTL
-bench:
+bench: $(ECO_DESIGN)
 	@echo "bench: signoff checks lock, design and bench into $(BENCH_OUT)"
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BENCH_OUT)
+	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --only lock,design,bench --out $(BENCH_OUT)
 
 # constraints and taps of a placed DEF, or of a netlist given as EARLY_DEF
-early: $(EARLY_DEF)
+early: $(EARLY_DEF) $(ECO_DESIGN)
 	@echo "early: signoff checks the constraints on $(EARLY_DEF) into $(EARLY_OUT)"
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # scan shift simulation of a stitched netlist, by default the routed one
-SCAN_NETLIST = $(BUILD)/$(TOP)/final/$(TOP).v
+SCAN_NETLIST = $(FINAL_DIR)/$(TOP).v
 SCAN_SIM_DIR = $(BUILD)/$(TOP)/scan_sim
 SCAN_BAD_DIR = $(SCAN_SIM_DIR)/bad
 SCAN_CHAINS = tests/scan/scan_chains.py
@@ -165,9 +205,9 @@ scan-sim-bad: $(SCAN_NETLIST) $(CELL_MODEL_FILE)
 
 # four-state reset simulation of the RTL
 XSIM_DIR = $(BUILD)/$(TOP)/xsim
-XSIM_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) tests/xsim/xsim_tb.sv
+XSIM_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(ECO_RTL_FILES) tests/xsim/xsim_tb.sv
 
-xsim:
+xsim: $(ECO_DESIGN)
 	@echo "xsim: RTL from unknown state, log in $(XSIM_DIR)/xsim.log"
 	@mkdir -p $(XSIM_DIR)
 	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
@@ -178,7 +218,7 @@ xsim:
 	@echo "xsim: PASS, every control output is known after reset"
 
 # the same without the reset, which must report unknown outputs
-xsim-bad:
+xsim-bad: $(ECO_DESIGN)
 	@echo "xsim-bad: RTL with the reset skipped, log in $(XSIM_DIR)/skip_reset.log"
 	@mkdir -p $(XSIM_DIR)
 	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
@@ -194,13 +234,13 @@ xsim-bad:
 # here, on every run of the bench. GATE_RUNS narrows the runs, with commas between plusargs.
 GATE_DIR = $(BUILD)/$(TOP)/gate_check
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
+GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(ECO_RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
 GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_PERIOD_NS = 1.176
 
 .PHONY: gate-check workload
 
-gate-check:
+gate-check: $(ECO_DESIGN)
 	@echo "gate-check: bench runs on the RTL with gate and macro probes, logs in $(GATE_DIR)"
 	@mkdir -p $(GATE_DIR)
 	@printf '%s\n' $(GATE_FILES) > $(GATE_DIR)/files.f
@@ -248,9 +288,9 @@ model-test:
 	@echo "model-test: reference model self-test"
 	python3 model/test_model.py
 
-function:
+function: $(ECO_DESIGN)
 	@echo "function: signoff checks lock, design, bench, coverage and mutants into $(CI_OUT)"
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 clean:
 	@echo "clean: removing $(BUILD)/$(TOP), $(BENCH_OUT)"

@@ -191,31 +191,49 @@ $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,eco,flow/eco.tcl,$(ECO_DIR),STAGE_INPUT=$(ROUTE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
 	@cat $(ECO_DIR)/timing_summary.rpt
 
-# final layout, netlist, parasitics and GDS
+# base layers: layout, netlist, parasitics and GDS
 # The GDS takes the cells' layouts from the kit. The macros have none and stay
 # empty cells, which sign-off takes as black boxes.
-FINAL_DIR = $(BUILD)/$(TOP)/final
+FINISH_DIR = $(BUILD)/$(TOP)/final
+FINISH_DEF = $(FINISH_DIR)/$(TOP).def
 FINAL_INPUT = $(ECO_DIR)
 CELL_GDS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 STREAM_GDS = python3 flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
   --cells $(CELL_GDS) --allow-empty 'fake.*' --top $(TOP)
+
+# The released layout is the base with the change of ECO in metal, or the base
+# itself when ECO is empty. Every check from here on reads the released layout.
+ECO_METAL_DIR = $(BUILD)/$(TOP)/eco-metal/$(ECO_NAME)
+FINAL_DIR = $(if $(ECO),$(ECO_METAL_DIR),$(FINISH_DIR))
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
 FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: finish final-picture
+.PHONY: finish final-picture base-check
 
-finish: $(FINAL_DEF) $(FINAL_DIR)/$(TOP).png
+finish: $(FINISH_DEF)
 
-$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT)/$(TOP).def FORCE
+$(FINISH_DIR)/inputs.sha256: $(FINAL_INPUT)/$(TOP).def FORCE
 	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/finish.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
 	  $(FLOW_SDC_FILES) $(FINAL_INPUT)/$(TOP).def
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef &: $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,flow/finish.tcl,$(FINAL_DIR),STAGE_INPUT=$(FINAL_INPUT)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
-	@cat $(FINAL_DIR)/timing_summary.rpt $(FINAL_DIR)/macro_hold.rpt
-	$(STREAM_GDS) $(FINAL_DEF) $(FINAL_GDS) > $(FINAL_DIR)/stream.log 2>&1 || { cat $(FINAL_DIR)/stream.log; exit 1; }
-	@tail -1 $(FINAL_DIR)/stream.log
+$(FINISH_DEF) $(FINISH_DIR)/$(TOP).gds $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef &: $(FINISH_DIR)/inputs.sha256
+	$(call run_stage,finish,flow/finish.tcl,$(FINISH_DIR),STAGE_INPUT=$(FINAL_INPUT)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
+	@cat $(FINISH_DIR)/timing_summary.rpt $(FINISH_DIR)/macro_hold.rpt
+	$(STREAM_GDS) $(FINISH_DEF) $(FINISH_DIR)/$(TOP).gds > $(FINISH_DIR)/stream.log 2>&1 \
+	  || { cat $(FINISH_DIR)/stream.log; exit 1; }
+	@tail -1 $(FINISH_DIR)/stream.log
+
+# the base layers equal those of release 1.2, routed DEF byte for byte
+BASE_DEF_SHA256 = df5eb81eabdfb852f07ced6899685d9fd48584bcd504ddaaa285fcd5bb8bec84
+
+base-check: $(FINISH_DEF)
+	@built=$$(sha256sum < $(FINISH_DEF) | cut -d ' ' -f 1); \
+	  if [ "$$built" = "$(BASE_DEF_SHA256)" ]; then \
+	    echo "base-check: PASS, $(FINISH_DEF) is the routed DEF of release 1.2 (sha256 $$built)"; \
+	  else \
+	    echo "base-check: FAIL, $(FINISH_DEF) has sha256 $$built, release 1.2 has $(BASE_DEF_SHA256)"; exit 1; \
+	  fi
 
 final-picture: $(FINAL_DIR)/$(TOP).png
 
@@ -360,6 +378,8 @@ final-check: $(FINAL_DEF)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS =
+SIGNOFF_VARS = -D eco=$(ECO_NAME)
+SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef)
 LOOP_SPEF = $(firstword $(SIGNOFF_SPEF) $(FINAL_DIR)/$(TOP).spef)
 LOOP_SDC = constraints/func.sdc
@@ -441,11 +461,11 @@ $(SPARE_MAP): $(FINAL_DEF) scripts/spare_map.py
 # Every check runs even after one fails, and the target fails if any failed or
 # could not run. The scan shift and four-state simulations join once their
 # targets exist.
-signoff: finish handoff-views
+signoff: $(FINAL_DEF) $(FINAL_DIR)/$(TOP).png handoff-views $(SIGNOFF_INPUTS)
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	for check in loop-report clock-report vt-mix cell-count spare-map final-check handoff exceptions-report integrator-read; do \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in base-check loop-report clock-report vt-mix cell-count spare-map final-check handoff exceptions-report integrator-read; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in scan-sim xsim gate-check; do \
@@ -550,24 +570,22 @@ power-breakdown:
 	scripts/power_breakdown.py $(POWER_DIR)/cells.tsv $(POWER_RUN)/power/instances.tsv \
 	  --json $(POWER_DIR)/breakdown.json | tee $(POWER_DIR)/breakdown.txt
 
-# metal-only ECO on the signed-off layout, as a variant of its own
+# metal-only ECO on the base layers, as a variant of its own
 # The change in $(ECO)/change.eco connects free spares; the base's build is
 # only read.
-ECO = eco/drill
-ECO_NAME = $(notdir $(ECO))
-ECO_METAL_DIR = $(BUILD)/$(TOP)/eco-metal/$(ECO_NAME)
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)-eco-$(ECO_NAME)
 
 .PHONY: eco-metal eco-signoff
 
 eco-metal: $(ECO_METAL_DIR)/$(TOP).gds
 
-$(ECO_METAL_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
+$(ECO_METAL_DIR)/inputs.sha256: $(FINISH_DEF) FORCE
 	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/eco_metal.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
-	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINAL_DEF)
+	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF)
 
-$(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v &: $(ECO_METAL_DIR)/inputs.sha256
-	$(call run_stage,eco_metal,flow/eco_metal.tcl,$(ECO_METAL_DIR),STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb \
+$(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v $(ECO_METAL_DIR)/$(TOP).spef &: \
+  $(ECO_METAL_DIR)/inputs.sha256
+	$(call run_stage,eco_metal,flow/eco_metal.tcl,$(ECO_METAL_DIR),STAGE_INPUT=$(FINISH_DIR)/$(TOP).odb \
 	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco)
 	@grep '^ECO:' $(ECO_METAL_DIR)/eco_metal.log
 	@cat $(ECO_METAL_DIR)/timing_summary.rpt
@@ -578,5 +596,5 @@ $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).
 # sign-off of the ECO layout against the base, with the same limits
 SIGNOFF_JOBS = $(THREADS)
 
-eco-signoff: eco-metal
-	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+eco-signoff: eco-metal $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
