@@ -111,8 +111,10 @@ C word is written. Each retire adds one to ICOUNT. Back-to-back instructions on 
 retire at most 520 cycles apart.
 
 An op with a reserved opcode takes its place in the queue and is dropped when it reaches the head.
-It holds no bank, writes nothing, sets no flag and is not counted in ICOUNT. Like any op at the head,
-it waits there while CTRL.enable is clear.
+It holds no bank, writes nothing, sets neither STATUS.invalid nor STATUS.overflow and is not counted
+in ICOUNT. It sets STATUS.dropped in the cycle that it leaves the head, so that the core's driver can
+tell that an op was lost. Like any op at the head, it waits there while CTRL.enable is clear, and is
+dropped, one each cycle, once CTRL.enable is set.
 
 Clearing CTRL.enable stops issue. An instruction already issued runs to retire, queued ops wait,
 and the op port keeps accepting until the queue is full.
@@ -194,8 +196,8 @@ no access and nothing sent on. Bytes that arrive with start low when no packet i
 Address   Register  Bits                                 Access        Reset
 ========  ========  ===================================  ============  ==========
 0         CTRL      0 enable, 1 clock-gate enable        read, write   0x00000003
-1         STATUS    0 sticky invalid, 1 sticky overflow  read, write   0x00000000
-                                                         1 to clear
+1         STATUS    0 sticky invalid, 1 sticky           read, write   0x00000000
+                    overflow, 2 sticky dropped           1 to clear
 2         ICOUNT    31:0 instructions retired            read, write   0x00000000
 3         none      reads 0, writes ignored, done set
 ========  ========  ===================================  ============  ==========
@@ -212,7 +214,9 @@ events and retire. A write is combined with the events of its cycle as follows:
   cycle was issued before the write.
 
 STATUS.invalid is set when an element raises invalid and STATUS.overflow when a finite element
-rounds to infinity (see the Entiat-TMU plan, section Arithmetic).
+rounds to infinity (see the Entiat-TMU plan, section Arithmetic). STATUS.dropped is set when an op
+with a reserved opcode is dropped at the head of the queue. Releases 1.0 to 1.2 lack STATUS.dropped,
+and bit 2 of STATUS reads 0 there.
 
 Clock gates and macro enables
 -----------------------------
