@@ -86,12 +86,13 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $free] free spares"
 
 # read the change
-# Lines: spare NAME KIND [CLOCK], disconnect CELL/PIN, connect CELL/PIN NET.
-# A NET written new:NAME is made by the change.
+# Lines: spare NAME KIND [CLOCK] [at SPARE], disconnect CELL/PIN, connect
+# CELL/PIN NET, scan NAME. A NET written new:NAME is made by the change.
 set change_file $::env(ECO_CHANGE)
 set stream [open $change_file]
 set needs {}
 set edits {}
+set scans {}
 set line_number 0
 while {[gets $stream line] >= 0} {
   incr line_number
@@ -102,13 +103,24 @@ while {[gets $stream line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     spare {
+      set at ""
+      if {[lindex $words end-1] eq "at"} {
+        set at [lindex $words end]
+        set words [lrange $words 0 end-2]
+      }
       if {[llength $words] ni {3 4} || ![dict exists $spare_masters [lindex $words 2]] || [lindex $words 2] eq "tie"} {
-        error "ECO: $change_file:$line_number: expected spare NAME KIND \[CLOCK\], with KIND one of the spare kinds"
+        error "ECO: $change_file:$line_number: expected spare NAME KIND \[CLOCK\] \[at SPARE\], with KIND one of the spare kinds"
       }
       if {([lindex $words 2] eq "flop") != ([llength $words] == 4)} {
         error "ECO: $change_file:$line_number: a flop, and only a flop, names its clock (a clock pin or a clock gate)"
       }
-      lappend needs [lrange $words 1 end]
+      lappend needs [list [lindex $words 1] [lindex $words 2] [lindex $words 3] $at]
+    }
+    scan {
+      if {[llength $words] != 2} {
+        error "ECO: $change_file:$line_number: expected scan NAME"
+      }
+      lappend scans [lindex $words 1]
     }
     disconnect {
       if {[llength $words] != 2} {
@@ -131,6 +143,11 @@ close $stream
 if {$edits eq ""} {
   error "ECO: $change_file holds no connection to make or break"
 }
+foreach name $scans {
+  if {[lindex [lsearch -inline -index 0 $needs $name] 1] ne "flop"} {
+    error "ECO: $change_file: scan $name names no spare flop of the change"
+  }
+}
 
 # split CELL/PIN, where CELL may be a spare of the change
 proc split_pin {text} {
@@ -146,7 +163,21 @@ proc split_pin {text} {
 # change gives it.
 set chosen [dict create]
 foreach need $needs {
-  lassign $need name kind clock
+  lassign $need name kind clock at
+  if {$at ne ""} {
+    if {![dict exists $free $at]} {
+      error "ECO: $name asks for $at, which is no free spare"
+    }
+    lassign [dict get $free $at] spare_kind spare_clock
+    if {$spare_kind ne $kind || ($kind eq "flop" && $spare_clock ne $clock)} {
+      error "ECO: $name asks for $at, a $spare_kind spare[expr {$spare_kind eq "flop" ? " on $spare_clock" : ""}]"
+    }
+    dict unset free $at
+    dict set chosen $name $at
+    [$block findInst $at] setDoNotTouch 0
+    puts "ECO: $name takes $at, as the change asks"
+    continue
+  }
   set nets {}
   foreach edit $edits {
     if {[lindex $edit 0] eq "connect" && [lindex [split_pin [lindex $edit 1]] 0] eq $name} {
@@ -270,16 +301,155 @@ foreach edit $edits {
   puts "ECO: $verb [[$iterm getInst] getName]/$pin[expr {$verb eq "connect" ? " to [$net getName]" : ""}]"
 }
 
-# take the wires off the touched nets and route them again
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# move a pin to another net, noting both nets as touched
+proc move_pin {iterm net} {
+  upvar touched touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
   }
+  $iterm connect $net
+  dict set touched [$net getName] $net
+  puts "ECO: connect [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$net getName]"
 }
-puts "ECO: rerouting [dict size $touched] nets: [lsort [dict keys $touched]]"
-global_route -end_incremental
-detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# join each scan flop of the change to the chain link that it lengthens least
+# A link is a scan flop's SI net and the cell that drives it. The spare takes
+# the net on its SI, and the flop after it takes the spare's QN, so that the
+# chain gains one inverting stage. SE follows the flop after it.
+set stitched {}
+foreach name $scans {
+  set spare [$block findInst [dict get $chosen $name]]
+  lassign [pin_location [$spare findITerm SI]] spare_x spare_y
+  set spare_clock [clock_source [$spare findITerm CLK]]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} {
+      continue
+    }
+    set link [[$inst findITerm SI] getNet]
+    if {$link eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$link getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [string match "${spare_prefix}*" [[$driver getInst] getName]]} {
+      continue
+    }
+    if {([clock_source [$inst findITerm CLK]] eq "ring_clk") != ($spare_clock eq "ring_clk")} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pin_location [$inst findITerm SI]] next_x next_y
+    set added [expr {abs($driver_x - $spare_x) + abs($driver_y - $spare_y) + abs($spare_x - $next_x) \
+      + abs($spare_y - $next_y) - abs($driver_x - $next_x) - abs($driver_y - $next_y)}]
+    if {$best eq "" || $added < [lindex $best 1]} {
+      set best [list $inst $added $link [$driver getInst]]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no chain link on the clock of $name"
+  }
+  lassign $best next added link driver
+  set output [$spare findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    error "ECO: scan $name needs its QN on a net of the change"
+  }
+  move_pin [$spare findITerm SI] $link
+  move_pin [$spare findITerm SE] [[$next findITerm SE] getNet]
+  move_pin [$next findITerm SI] [$output getNet]
+  lappend stitched [list $name [$spare getName] [$driver getName] [$next getName] $added]
+  puts [format "ECO: scan %s joins the chain between %s and %s, %.1f um more" $name [$driver getName] [$next getName] $added]
+}
+
+# take the wires off the touched nets and route them again
+proc reroute {touched out} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: rerouting [dict size $touched] nets: [lsort [dict keys $touched]]"
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 1
+}
+reroute $touched $out
+set rerouted [dict keys $touched]
+
+# hold of the scan links at the fast corner, mended with free spare buffers
+# Each round puts the nearest free buffer in front of every SI pin that misses
+# the margin, and routes again.
+proc worst_hold {pin} {
+  set paths [find_timing_paths -to [sta::find_pin $pin] -path_delay min -scenes fast -group_path_count 1]
+  expr {$paths eq "" ? "untimed" : [get_property [lindex $paths 0] slack]}
+}
+set scan_pins {}
+foreach link $stitched {
+  lassign $link name spare driver next
+  lappend scan_pins "$spare/SI" "$next/SI"
+}
+set hold_buffers {}
+for {set round 1} {$scan_pins ne ""} {incr round} {
+  read_extraction $out/scan_round.spef
+  set short {}
+  foreach pin $scan_pins {
+    set slack [worst_hold $pin]
+    if {$slack eq "untimed"} {
+      error "ECO: the scan link into $pin is not timed"
+    }
+    puts [format "ECO: round %d, hold at %s %.1f ps" $round $pin $slack]
+    if {$slack < $eco_hold_margin + 5} {
+      lappend short $pin
+    }
+  }
+  if {$short eq ""} {
+    break
+  }
+  if {$round > 4} {
+    error "ECO: the scan links still miss hold after four rounds of buffers: $short"
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  foreach pin $short {
+    lassign [split_pin $pin] cell pin_name
+    set iterm [[$block findInst $cell] findITerm $pin_name]
+    lassign [pin_location $iterm] x y
+    set best ""
+    dict for {spare facts} $free {
+      lassign $facts spare_kind spare_clock spare_x spare_y
+      if {$spare_kind eq "buf"} {
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $spare $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "ECO: no free buffer is left for the hold of $pin"
+    }
+    set buffer [$block findInst [lindex $best 0]]
+    dict unset free [lindex $best 0]
+    $buffer setDoNotTouch 0
+    set held [odb::dbNet_create $block "eco_hold_[llength $hold_buffers]"]
+    move_pin [$buffer findITerm A] [$iterm getNet]
+    move_pin [$buffer findITerm Y] $held
+    move_pin $iterm $held
+    lappend hold_buffers [list [$buffer getName] $pin]
+  }
+  reroute $touched $out
+  lappend rerouted {*}[dict keys $touched]
+}
+set rerouted [lsort -unique $rerouted]
+file delete -force $out/scan_round.spef
 set antenna_faults [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna faults: $antenna_faults"
 check_placement -verbose
@@ -292,8 +462,14 @@ dict for {name spare} $chosen {
   lassign [box_of [$inst getBBox]] x y
   puts $record [format "%-12s %-24s %-8s %9.3f %9.3f" $name $spare [lindex [lsearch -inline -index 0 $needs $name] 1] $x $y]
 }
-puts $record "nets rerouted: [dict size $touched]"
-foreach name [lsort [dict keys $touched]] {
+foreach buffer $hold_buffers {
+  puts $record [format "%-12s %-24s %-8s   in front of %s" hold [lindex $buffer 0] buf [lindex $buffer 1]]
+}
+foreach link $stitched {
+  puts $record [format "scan: %s (%s) between %s and %s, %.1f um more" {*}$link]
+}
+puts $record "nets rerouted: [llength $rerouted]"
+foreach name $rerouted {
   puts $record "  $name"
 }
 close $record
@@ -313,5 +489,8 @@ dict for {name spare} $chosen {
       lappend watched "$spare/[[$iterm getMTerm] getName]"
     }
   }
+}
+foreach link $stitched {
+  lappend watched "[lindex $link 3]/SI"
 }
 report_pin_slacks $watched $out/pins_after.rpt
