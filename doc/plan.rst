@@ -404,7 +404,22 @@ of utilization, leak 0.08 µW at TT and draw 43 µW at the workload, nearly all 
 clock pins; the tree's cells for them are counted with the tree (run release-1.2).
 
 A metal-only change is written in eco/NAME/change.eco and built by ``make eco-metal ECO=eco/NAME``
-(README, Metal-only ECO).
+(README, Metal-only ECO). Its RTL stays a patch, eco/NAME/rtl.patch, that ``make eco-rtl`` applies to
+a copy of the base RTL, so that the base layers are always rebuilt from the RTL that made them.
+
+Release 1.3 adds STATUS.dropped this way (eco/status_dropped). The flag's register hangs on the
+free-running core_clk, as CTRL does, and not on the ring registers' gated clock beside
+STATUS.invalid and STATUS.overflow. No spare flop sits on that gated clock, and moving a flop's
+clock pin to it would change the clock tree, which a metal-only change keeps. Putting the flag
+behind the gate would also need the drop in the gate's enable, and so a new gate term. On the free
+clock the gate enables, and with them the rules G1 to G3, stay as they were, and the flop costs no
+clock power that the spare did not already draw. The free-running spare flop nearest both the
+sequencer, where the drop is decided, and the ring registers is spare_09_flop_0, about 60 µm
+(Manhattan) from each. The next state takes a NAND2, three NOR2 and an AOI22 beside it (cluster 09,
+and one NOR2 of cluster 02), and the STATUS read data a NOR2, two inverters and an AOI22 of cluster
+22 beside the ring registers, which change the inputs of the AO32 in front of rdata[2]. The flag's
+flop joins scan chain 2 between two lane flops, 0.6 µm off their path, so the chain grows to 483
+flops. Its scan links meet hold at FF without a buffer.
 
 Verification
 ------------

@@ -71,7 +71,7 @@ needs = ["build/tmu/eco-metal/status_dropped/tmu.v"]
 name = "dropped_spare_clusters"
 build = "tests/faults/damage_def.py drop-cluster build/tmu/eco-metal/status_dropped/tmu.def"
 command = "make -o build/tmu/eco-metal/status_dropped/tmu.def spare-map"
-says = "registers lie farther than 22 um from a cluster with a free cell of every gate kind"
+says = "registers lie farther than 23 um from a cluster with a free cell of every gate kind"
 needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
 
 [[fault]]
@@ -108,6 +108,10 @@ built = "build/tmu/handoff/tmu_shift.sdc"
 [[rebuilt]]
 committed = "views/tmu_spares.tsv"
 built = "build/tmu/handoff/tmu_spares.tsv"
+
+[[rebuilt]]
+committed = "views/tmu_scan.tsv"
+built = "build/tmu/handoff/tmu_scan.tsv"
 
 # mutants of the gates and macro enables that no port shows, caught by the probes of make gate-check
 [[fault]]
