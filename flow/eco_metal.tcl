@@ -87,12 +87,14 @@ puts "ECO: [dict size $free] free spares"
 
 # read the change
 # Lines: spare NAME KIND [CLOCK] [at SPARE], disconnect CELL/PIN, connect
-# CELL/PIN NET, scan NAME. A NET written new:NAME is made by the change.
+# CELL/PIN NET, scan NAME, grid fixed. A NET written new:NAME is made by the
+# change.
 set change_file $::env(ECO_CHANGE)
 set stream [open $change_file]
 set needs {}
 set edits {}
 set scans {}
+set regrid 0
 set line_number 0
 while {[gets $stream line] >= 0} {
   incr line_number
@@ -115,6 +117,12 @@ while {[gets $stream line] >= 0} {
         error "ECO: $change_file:$line_number: a flop, and only a flop, names its clock (a clock pin or a clock gate)"
       }
       lappend needs [list [lindex $words 1] [lindex $words 2] [lindex $words 3] $at]
+    }
+    grid {
+      if {$words ne {grid fixed}} {
+        error "ECO: $change_file:$line_number: expected grid fixed"
+      }
+      set regrid 1
     }
     scan {
       if {[llength $words] != 2} {
@@ -256,6 +264,24 @@ foreach edit $edits {
 set watched [lsort -unique $watched]
 read_extraction $out/base.spef
 report_pin_slacks $watched $out/pins_before.rpt
+
+# build the supply grid again with the lane straps that keep the kit's spacing
+# Only supply metal and vias change: the lane band is found again from the
+# macros as the floorplan set it.
+if {$regrid} {
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set core_y0 [um [[$block getCoreArea] yMin]]
+  set b_x [um [[[lindex [macros_of fakeram7_64x256] 0] getBBox] xMin]]
+  set lane_x0 [expr {[um [[$block getCoreArea] xMin]] + $port_band_width}]
+  set lane_x1 [expr {$b_x - $pin_front_space}]
+  set lane_y0 [um [[[lindex [macros_of fakeregfile_128x64] 0] getBBox] yMax]]
+  set lane_y1 [um [[[lindex [macros_of fakeram7_256x32] 0] getBBox] yMin]]
+  set lane_mesh_width $lane_mesh_width_fixed
+  pdngen -ripup
+  pdngen -reset
+  source $flow_dir/power_grid.tcl
+  puts [format "ECO: supply grid built again, lane straps %.2f um wide on M8 and M9" $lane_mesh_width]
+}
 
 # make the change and note every net whose pins it moves
 global_route -start_incremental
@@ -453,6 +479,15 @@ file delete -force $out/scan_round.spef
 set antenna_faults [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna faults: $antenna_faults"
 check_placement -verbose
+
+# fail on any marker that the router leaves, supply metal included
+set stream [open $out/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$markers > 0} {
+  error "ECO: the router leaves $markers markers (eco_drc.rpt)"
+}
+puts "ECO: the router leaves 0 markers"
 
 # record the spares that the change took
 set record [open $out/eco.rpt w]

@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name LANES -region lane_mesh -power VDD -ground VSS
 
 # build the core grid and the lane grid
-foreach {grid domain pitch} [list core CORE $upper_mesh_pitch lanes LANES [expr {$upper_mesh_pitch / 2}]] {
+foreach {grid domain pitch width} [list core CORE $upper_mesh_pitch $mesh_width \
+    lanes LANES [expr {$upper_mesh_pitch / 2}] $lane_mesh_width] {
   define_pdn_grid -name $grid -voltage_domains $domain -pins M9
   add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins
@@ -21,9 +22,9 @@ foreach {grid domain pitch} [list core CORE $upper_mesh_pitch lanes LANES [expr 
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$mesh_pitch / 2 - $m7_width}] \
     -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-  add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] \
+  add_pdn_stripe -grid $grid -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] \
     -pitch $pitch -offset 1.0
-  add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] \
+  add_pdn_stripe -grid $grid -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] \
     -pitch $pitch -offset 1.0
 
   # connect the layers

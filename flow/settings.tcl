@@ -52,6 +52,12 @@ set strap_pitch 5.4
 set mesh_pitch 12.0
 set mesh_width 1.6
 set upper_mesh_pitch 8.0
+# The lane band's straps stand 2 um apart. At 1.6 um wide they leave 0.4 um
+# between VDD and VSS, where the kit asks 1.0 um beside metal 1 um wide
+# (M8.S.8, M9.S.8). The base layers of release 1.2 were built so and keep it;
+# a change in metal builds the lane straps at lane_mesh_width_fixed.
+set lane_mesh_width $mesh_width
+set lane_mesh_width_fixed 1.0
 set m7_width 0.544
 
 # scan

@@ -5,6 +5,10 @@
 # The flag's flop is the free-running core_clk spare nearest the sequencer and
 # the ring registers, since the ring registers' gated clock has no spare flop.
 
+# supply: the lane band's M8 and M9 straps at the width that keeps the kit's
+# wide-metal spacing (M8.S.8, M9.S.8), which the base layers break
+grid fixed
+
 # flag register, on the scan chain
 spare flag flop core_clk at spare_09_flop_0
 scan flag
