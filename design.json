@@ -69,7 +69,7 @@
       "+test=reset_edges",
       "+test=ring",
       "+test=accumulate",
-      "+test=ring_events",
+      "+test=ring_events+dropped",
       "+test=accumulate +verilator+rand+reset+2"
     ]
   },

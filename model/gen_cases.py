@@ -453,7 +453,7 @@ def case_words(op_word, a_tile, b_tile, c_tile):
     words += [word for row in c_tile for word in row]
     words.append(op_word)
     words += [word for row in c_new for word in row]
-    words.append(int(invalid) | int(overflow) << 1)
+    words.append(model.op_status(op_word, invalid, overflow))
     assert len(words) == 1026
     return words
 

@@ -238,6 +238,50 @@ class Completion(unittest.TestCase):
         self.assertGreater(checked, 2900)
 
 
+class Status(unittest.TestCase):
+    def test_op_status(self):
+        self.assertEqual(model.op_status(0x00, True, False), model.STATUS_INVALID)
+        self.assertEqual(model.op_status(0x41, False, True), model.STATUS_OVERFLOW)
+        self.assertEqual(model.op_status(0x7C, False, False), 0)
+        for op_word in (2, 3, 0x6B, 0xFFFFFFFE, 0xFFFFFFFF):
+            self.assertEqual(model.op_status(op_word, True, True), model.STATUS_DROPPED, op_word)
+
+    def test_set_and_clear(self):
+        dropped = model.STATUS_DROPPED
+        self.assertEqual(model.status_cycle(0, dropped), (0, dropped))
+        self.assertEqual(model.status_cycle(dropped), (dropped, dropped))
+        self.assertEqual(model.status_cycle(dropped, clear=0), (dropped, dropped))
+        self.assertEqual(model.status_cycle(dropped, clear=dropped), (dropped, 0))
+        self.assertEqual(model.status_cycle(dropped, clear=0xFFFFFFFB), (dropped, dropped))
+        self.assertEqual(model.status_cycle(dropped | 1, clear=1), (dropped | 1, dropped))
+        self.assertEqual(model.status_cycle(1, clear=0xFFFFFFFF), (1, 0))
+
+    def test_events_in_the_cycle(self):
+        dropped = model.STATUS_DROPPED
+
+        # Let a read see the value from before the drop of its own cycle
+        self.assertEqual(model.status_cycle(0, dropped)[0], 0)
+        self.assertEqual(model.status_cycle(1, dropped)[0], 1)
+
+        # Keep a flag that is set in the cycle of a write that clears it
+        self.assertEqual(model.status_cycle(dropped, dropped, dropped)[1], dropped)
+        self.assertEqual(model.status_cycle(0, dropped, dropped)[1], dropped)
+        self.assertEqual(model.status_cycle(dropped | 1, 1, 0xFFFFFFFF)[1], 1)
+
+    def test_drop_against_clearing_write(self):
+        # Sweep a drop across a clearing write, from a set flag
+        dropped = model.STATUS_DROPPED
+        outcomes = []
+        for drop_cycle in range(3):
+            status = dropped
+            for cycle in range(3):
+                event = dropped if cycle == drop_cycle else 0
+                clear = dropped if cycle == 1 else 0
+                _, status = model.status_cycle(status, event, clear)
+            outcomes.append(status)
+        self.assertEqual(outcomes, [0, dropped, dropped])
+
+
 class Vectors(unittest.TestCase):
     def case_names(self):
         names = sorted(name[:-4] for name in os.listdir(CASES_DIR) if name.endswith(".hex"))
@@ -254,7 +298,10 @@ class Vectors(unittest.TestCase):
             c_tile = [words[512 + i * 16:512 + (i + 1) * 16] for i in range(16)]
             c_new, invalid, overflow = model.tile_op(words[768], a_tile, b_tile, c_tile)
             self.assertEqual([w for row in c_new for w in row], words[769:1025], name)
-            self.assertEqual(words[1025], int(invalid) | int(overflow) << 1, name)
+            flags = int(invalid) | int(overflow) << 1
+            if words[768] & 2:
+                flags = model.STATUS_DROPPED
+            self.assertEqual(words[1025], flags, name)
 
     def test_known_elements(self):
         _, words = read_case("rounding_real")
@@ -298,8 +345,8 @@ class Vectors(unittest.TestCase):
     def test_flags(self):
         expected = {"invalid_inf_zero": 1, "invalid_inf_inf": 1, "invalid_c_inf": 1,
                     "invalid_c_snan": 1, "invalid_snan_b": 1, "quiet_nan_real": 0,
-                    "zero_start_real": 0, "zero_start_imag": 0, "reserved_op2": 0,
-                    "special_real": 1}
+                    "zero_start_real": 0, "zero_start_imag": 0, "reserved_op2": 4,
+                    "reserved_op3": 4, "special_real": 1}
         for name, flags in expected.items():
             self.assertEqual(read_case(name)[1][1025], flags, name)
 

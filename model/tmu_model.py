@@ -5,6 +5,12 @@ from collections import namedtuple
 OP_REAL = 0
 OP_IMAG = 1
 
+# STATUS bits
+STATUS_INVALID = 1
+STATUS_OVERFLOW = 2
+STATUS_DROPPED = 4
+STATUS_BITS = STATUS_INVALID | STATUS_OVERFLOW | STATUS_DROPPED
+
 GRID_BITS = 86
 GRID_LSB_EXP = -48
 QNAN32 = 0x7FC00000
@@ -218,3 +224,24 @@ def tile_op(op_word, a_tile, b_tile, c_tile):
             overflow_any |= overflow
         c_new.append(row)
     return c_new, invalid_any, overflow_any
+
+
+def is_reserved(op_word):
+    return decode_op(op_word)["opcode"] not in (OP_REAL, OP_IMAG)
+
+
+def op_status(op_word, invalid, overflow):
+    """Return the STATUS bits that one op sets, dropped for a reserved opcode."""
+    if is_reserved(op_word):
+        return STATUS_DROPPED
+    return (STATUS_INVALID if invalid else 0) | (STATUS_OVERFLOW if overflow else 0)
+
+
+def status_cycle(status, events=0, clear=0):
+    """Run STATUS through one core cycle with its flag events and write data.
+
+    Returns (read value, new value). A read sees STATUS as it stood before the
+    cycle, and a flag set in the cycle of a write that clears it stays set.
+    """
+    read = status & STATUS_BITS
+    return read, ((status & ~clear) | events) & STATUS_BITS

@@ -125,3 +125,39 @@ name = "b0_read_idle"
 patch = "tests/faults/b0_read_idle.patch"
 command = "make gate-check GATE_RUNS=+test=vectors"
 says = "with no A macro read (M1)"
+
+# mutants of STATUS.dropped in the patched RTL, caught by the sign-off bench
+[[fault]]
+name = "dropped_set_ignored"
+patch = "tests/faults/dropped_set_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_ignored"
+patch = "tests/faults/dropped_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_wins"
+patch = "tests/faults/dropped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_read_new"
+patch = "tests/faults/dropped_read_new.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_no_reset"
+patch = "tests/faults/dropped_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wrong_bit"
+patch = "tests/faults/dropped_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_at_accept"
+patch = "tests/faults/dropped_at_accept.patch"
+fails = "bench"

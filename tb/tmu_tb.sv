@@ -147,6 +147,22 @@ module tmu_tb;
   int reserved_ops = 0;
   int reserved_beats = 0;
 
+  // STATUS.dropped as the bench expects it. It lives in an object, because the workload dump of
+  // the base RTL holds every scalar variable of the bench and has to stay as it is.
+  class dropped_flag_t;
+    bit value;
+
+    // Return the read of one core cycle, then apply its drop and its write, the drop winning
+    function bit cycle(input bit drop, input bit clear);
+      bit read;
+      read = value;
+      value = (value && !clear) || drop;
+      return read;
+    endfunction
+  endclass
+
+  dropped_flag_t dropped_expect = new();
+
   initial begin
     for (int bank = 0; bank < 2; bank++) begin
       a_known[bank] = '0;
@@ -196,6 +212,7 @@ module tmu_tb;
 
     if (word[1]) begin
       reserved_ops++;
+      dropped_expect.value = 1'b1;
       return;
     end
     real_ops++;
@@ -242,6 +259,7 @@ module tmu_tb;
     icount_expect = 0;
     status_expect = '0;
     status_known = 1'b1;
+    dropped_expect.value = 1'b0;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -715,6 +733,8 @@ module tmu_tb;
     if (!$test$plusargs("probes")) begin
       if (gates != 0 || macros != 0)
         fail($sformatf("%0d clock gate and %0d macro probes bound without +probes", gates, macros));
+      if (drop_counts.exists("bound"))
+        fail($sformatf("%0d STATUS.dropped probes bound without +probes", drop_counts["bound"]));
       $display("gate checks: no probes bound, ports only (make gate-check binds them)");
       return;
     end
@@ -744,6 +764,18 @@ module tmu_tb;
     else
       fail($sformatf("%0d macro probes bound, expected one on each of the %0d macros", macros,
                      MACROS));
+
+    // STATUS.dropped
+    if (!drop_counts.exists("bound"))
+      $display("dropped checks: no probe bound, ports only");
+    else if (drop_counts["bound"] == 1)
+      $display("dropped checks: 1 probe bound");
+    else
+      fail($sformatf("%0d STATUS.dropped probes bound, expected 0 or 1", drop_counts["bound"]));
+  endfunction
+
+  function automatic bit drop_probe_on();
+    return $test$plusargs("probes") && drop_counts.exists("bound") && drop_counts["bound"] == 1;
   endfunction
 
   function automatic void start_stretch();
@@ -1016,6 +1048,12 @@ module tmu_tb;
                idle_macro_cycles, stretches);
     foreach (rule_faults[rule])
       $display("rule %s: %0d faults", rule, rule_faults[rule]);
+    if (drop_probe_on()) begin
+      $display("dropped checks: %0d drops, %0d reads and %0d clearing writes in a drop cycle",
+               drop_counts["drop"], drop_counts["read"], drop_counts["clear"]);
+      check(drop_counts["lost"] == 0,
+            $sformatf("STATUS.dropped lost in %0d writes in a drop cycle", drop_counts["lost"]));
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1178,6 +1216,8 @@ module tmu_tb;
       icount_expect = value;
     if (address == STATUS)
       status_expect = status_expect & ~value[1:0];
+    if (address == STATUS && value[2])
+      dropped_expect.value = 1'b0;
   endtask
 
   task automatic expect_reg(input int address, input logic [31:0] expected, input string what);
@@ -1195,7 +1235,8 @@ module tmu_tb;
     wait_rows();
     expect_reg(ICOUNT, icount_expect, $sformatf("%s, ICOUNT", what));
     if (status_known)
-      expect_reg(STATUS, {30'd0, status_expect}, $sformatf("%s, STATUS", what));
+      expect_reg(STATUS, {29'd0, dropped_expect.value, status_expect},
+                 $sformatf("%s, STATUS", what));
     core_wait(64);
     for (int bank = 0; bank < 2; bank++) begin
       a_open[bank] = '0;
@@ -1479,7 +1520,7 @@ module tmu_tb;
     logic [31:0] word;
     logic [511:0] a_row;
     logic [511:0] b_column;
-    logic [1:0] flags;
+    logic [2:0] flags;
     result_t element_result;
     tile_t a_tile;
     tile_t b_tile;
@@ -1498,12 +1539,12 @@ module tmu_tb;
       vector[768] = 32'hFFFF_FFFF;
       vector[1025] = 32'hFFFF_FFFF;
       $readmemh({"tests/cases/", names[n], ".hex"}, vector);
-      if (vector[768][31:7] != 25'd0 || vector[1025][31:2] != 30'd0) begin
+      if (vector[768][31:7] != 25'd0 || vector[1025][31:3] != 29'd0) begin
         fail($sformatf("tests/cases/%s.hex missing or malformed", names[n]));
         continue;
       end
       word = vector[768];
-      flags = '0;
+      flags = {word[1], 2'b00};
       for (int i = 0; i < tile_rows; i++) begin
         for (int j = 0; j < 16; j++) begin
           for (int k = 0; k < 16; k++) begin
@@ -1516,7 +1557,7 @@ module tmu_tb;
           end else begin
             element_result = element(word, a_row, b_column, vector[512 + i*16 + j]);
           end
-          flags = flags | {element_result.overflow, element_result.invalid};
+          flags = flags | {1'b0, element_result.overflow, element_result.invalid};
           if (element_result.word !== vector[769 + i*16 + j]) begin
             fail($sformatf("reference disagrees with %s at C[%0d][%0d]: %h, model %h",
                            names[n], i, j, element_result.word, vector[769 + i*16 + j]));
@@ -1524,8 +1565,8 @@ module tmu_tb;
           end
         end
       end
-      check(flags === vector[1025][1:0], $sformatf("reference flags %b disagree with %s (%b)",
-                                                    flags, names[n], vector[1025][1:0]));
+      check(flags === vector[1025][2:0], $sformatf("reference flags %b disagree with %s (%b)",
+                                                    flags, names[n], vector[1025][2:0]));
       agreed++;
     end
     $display("reference agrees with %0d of %0d model vectors", agreed, names.size());
@@ -1544,7 +1585,7 @@ module tmu_tb;
         end
       end
       $display("vector %s: %s", names[n], op_name(word));
-      reg_write(STATUS, 32'h3);
+      reg_write(STATUS, 32'h7);
       load_a(word[2], a_tile);
       load_b(word[3], word[4], b_tile);
       load_c(word[5], c_tile);
@@ -1592,7 +1633,7 @@ module tmu_tb;
       b_tile[3][32*column +: 32] = poison;
       $display("invalid source for lane %0d in column %0d, %s half, %s op: B pair %h", lane,
                column, half ? "imaginary" : "real", opcode ? "imag" : "real", poison);
-      reg_write(STATUS, 32'h3);
+      reg_write(STATUS, 32'h7);
       load_b(source % 2, 0, b_tile);
       send_op(op_word(opcode, 0, source % 2, 0, 1, 1'b1));
       read_c(1);
@@ -2683,9 +2724,407 @@ module tmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // STATUS.dropped
+
+  function automatic logic [31:0] reserved_word(input int opcode);
+    return {25'($urandom()), 5'($urandom()), 2'(opcode)};
+  endfunction
+
+  // Send one reserved op into an empty queue and let it leave the head
+  task automatic drop_one(input logic [31:0] word);
+    int id;
+    drain_others(0);
+    id = push_op(word);
+    wait_accepted(id, op_name(word));
+    core_wait(8);
+  endtask
+
+  // Offer a reserved op at the d-th core edge and a STATUS access at the k-th ring edge after
+  // the start, then return the reply and STATUS once the op has left the queue. A write
+  // clears bit 2.
+  task automatic drop_trial(input bit write, input int k, input int d,
+                            output logic [31:0] reply_value, output logic [31:0] final_value);
+    packet_t request;
+    packet_t reply;
+    bit done;
+    int op_id;
+    int start_cycle;
+    int start_ring_cycle;
+    int arrival;
+    logic [31:0] word;
+
+    word = reserved_word(2 + d % 2);
+    wait_trial_start();
+    start_cycle = core_cycle;
+    start_ring_cycle = ring_cycle;
+    request = access_packet(write, STATUS, write ? 32'h4 : 32'h0, 4'b0000, 1'b0);
+    fork
+      begin
+        repeat (d - 1) @(posedge core_clk);
+        op_id = push_op(word);
+      end
+      begin
+        repeat (k) @(posedge ring_clk);
+        push_packet(request);
+      end
+    join
+    receive_packet(reply, "drop trial access");
+    check_reply(request, reply, done, reply_value);
+    check(done, $sformatf("drop trial access at K %0d, d %0d not done", k, d));
+
+    // check that the trial ran as timed
+    wait_accepted(op_id, "drop trial op");
+    check(accept_cycle[op_id] == start_cycle + d,
+          $sformatf("drop trial op accepted at edge %0d, offered at edge %0d",
+                    accept_cycle[op_id] - start_cycle, d));
+    arrival = ring_in_last_cycle - start_ring_cycle;
+    if (!ring_arrival.exists(k))
+      ring_arrival[k] = arrival;
+    check(arrival == ring_arrival[k],
+          $sformatf("packet at K %0d arrived at ring edge %0d, before at %0d", k, arrival,
+                    ring_arrival[k]));
+    reg_read(STATUS, final_value);
+    check(final_value[31:3] == '0 && final_value[1:0] == '0,
+          $sformatf("STATUS %h after a drop trial", final_value));
+    dropped_expect.value = final_value[2];
+  endtask
+
+  // Read STATUS from a clear flag and tell whether the drop came before the access
+  task automatic drop_read(input int k, input int d, output bit drop_first);
+    logic [31:0] reply_value;
+    logic [31:0] final_value;
+    reg_write(STATUS, 32'h4);
+    drop_trial(1'b0, k, d, reply_value, final_value);
+    drop_first = reply_value[2];
+    check(reply_value[31:3] == '0 && reply_value[1:0] == '0,
+          $sformatf("STATUS read %h in a drop trial", reply_value));
+    check(final_value === 32'h4, $sformatf("STATUS %h after a drop trial, expected 4",
+                                           final_value));
+  endtask
+
+  // Predict STATUS.dropped after a clearing write from a set flag, for a drop before the write,
+  // in its cycle (0) or after it
+  function automatic bit predict_clear(input int order);
+    dropped_flag_t flag;
+    flag = new();
+    flag.value = 1'b1;
+    if (order < 0) begin
+      void'(flag.cycle(1'b1, 1'b0));
+      void'(flag.cycle(1'b0, 1'b1));
+    end else if (order == 0) begin
+      void'(flag.cycle(1'b1, 1'b1));
+    end else begin
+      void'(flag.cycle(1'b0, 1'b1));
+      void'(flag.cycle(1'b1, 1'b0));
+    end
+    return flag.value;
+  endfunction
+
+  // Find the first d at which a read at K 0 no longer sees the drop, then sweep reads and
+  // clearing writes across it. The drop moves one core cycle with each step of d, so that d is
+  // the trial in which the drop and the access share a cycle.
+  task automatic sweep_drops();
+    int d_low;
+    int d_high;
+    int d_middle;
+    int coincident_d;
+    int changes;
+    int order;
+    bit drop_first;
+    bit previous_first;
+    bit expected;
+    logic [31:0] reply_value;
+    logic [31:0] final_value;
+    longint reads_before;
+    longint clears_before;
+    string names [3];
+
+    names = '{"before the access", "in the access cycle", "after the access"};
+    d_low = 1;
+    d_high = int'((20 * RING_PERIOD_PS) / core_period_ps);
+    drop_read(0, d_low, drop_first);
+    if (!drop_first) begin
+      fail($sformatf("drop at d %0d not before the access at K 0", d_low));
+      return;
+    end
+    drop_read(0, d_high, drop_first);
+    if (drop_first) begin
+      fail($sformatf("drop at d %0d before the access at K 0", d_high));
+      return;
+    end
+    while (d_high - d_low > 1) begin
+      d_middle = (d_low + d_high) / 2;
+      drop_read(0, d_middle, drop_first);
+      $display("dropped: search, d %0d  drop %s", d_middle, drop_first ? "before" : "not before");
+      if (drop_first)
+        d_low = d_middle;
+      else
+        d_high = d_middle;
+    end
+
+    // pair a read and a clearing write at each d
+    if (drop_probe_on()) begin
+      reads_before = drop_counts["read"];
+      clears_before = drop_counts["clear"];
+    end
+    coincident_d = -1;
+    changes = 0;
+    previous_first = 1'b1;
+    $display("dropped: sweep at K 0, d %0d to %0d", d_high - 2, d_high + 2);
+    for (int d = d_high - 2; d <= d_high + 2; d++) begin
+      drop_read(0, d, drop_first);
+      if (drop_first != previous_first) begin
+        changes++;
+        if (!drop_first && coincident_d < 0)
+          coincident_d = d;
+      end
+      order = drop_first ? -1 : (d == coincident_d ? 0 : 1);
+      expected = predict_clear(order);
+      drop_trial(1'b1, 0, d, reply_value, final_value);
+      $display("dropped: d %0d  drop %s  STATUS after the clearing write %h", d,
+               names[order + 1], final_value);
+      check(final_value[2] === expected,
+            $sformatf("STATUS %h after a clearing write at d %0d (drop %s), expected bit 2 %0d",
+                      final_value, d, names[order + 1], expected));
+      previous_first = drop_first;
+    end
+    check(changes == 1 && coincident_d == d_high,
+          $sformatf("drop reads did not change once, at d %0d, over d %0d to %0d", d_high,
+                    d_high - 2, d_high + 2));
+    if (coincident_d >= 0)
+      $display("dropped: drop and access share a core cycle at K 0, d %0d", coincident_d);
+
+    // confirm the same-cycle trials inside the design
+    if (drop_probe_on()) begin
+      $display("dropped: probe saw %0d reads and %0d clearing writes in a drop cycle",
+               drop_counts["read"] - reads_before, drop_counts["clear"] - clears_before);
+      check(drop_counts["read"] - reads_before == 1 && drop_counts["clear"] - clears_before == 1,
+            "probe did not see exactly one read and one clearing write in a drop cycle");
+    end
+  endtask
+
+  task automatic test_dropped();
+    int ids [12];
+    int icount_before;
+    int stretches_before;
+    longint drops_before;
+    logic [31:0] word;
+
+    core_period_ps = 2 * longint'(period_ns * 500.0);
+    phase_ps = common_multiple(core_period_ps, RING_PERIOD_PS);
+    if (phase_ps > LONGEST_PHASE_PS) begin
+      fail($sformatf("clocks realign every %0d ps, over the %0d ps that the trials allow",
+                     phase_ps, LONGEST_PHASE_PS));
+      return;
+    end
+
+    $display("dropped: clearing STATUS, loading tiles, A1 full of sNaN and Inf");
+    reg_write(STATUS, 32'h7);
+    expect_reg(STATUS, 32'h0, "STATUS cleared");
+    load_a(0, random_pairs(0));
+    load_a(1, filled(32'h7D00_7C01));
+    load_b(0, 0, random_pairs(0));
+    load_b(0, 1, random_pairs(0));
+    load_b(1, 0, filled(32'h0000_0000));
+    load_b(1, 1, random_pairs(0));
+    load_c(0, random_c(0));
+    load_c(1, random_c(3));
+    settle("dropped load");
+
+    // drop one op of each reserved opcode, naming the sNaN tile
+    for (int opcode = 2; opcode < 4; opcode++) begin
+      word = reserved_word(opcode) | 32'h0000_0004;
+      $display("dropped: one %s, opcode %0d", op_name(word), opcode);
+      icount_before = icount_expect;
+      drop_one(word);
+      expect_reg(STATUS, 32'h4, $sformatf("STATUS after a drop of opcode %0d", opcode));
+      expect_reg(ICOUNT, icount_before, $sformatf("ICOUNT after a drop of opcode %0d", opcode));
+      read_c(0);
+      read_c(1);
+      wait_rows();
+      if (opcode == 2) begin
+        $display("dropped: writes that leave bit 2");
+        reg_write(STATUS, 32'h0);
+        expect_reg(STATUS, 32'h4, "STATUS after writing 0");
+        reg_write(STATUS, 32'h3);
+        expect_reg(STATUS, 32'h4, "STATUS after writing 1 to invalid and overflow");
+        reg_write(STATUS, 32'hFFFF_FFFB);
+        expect_reg(STATUS, 32'h4, "STATUS after writing 1 to every bit but 2");
+      end
+      reg_write(STATUS, 32'h4);
+      expect_reg(STATUS, 32'h0, $sformatf("STATUS after writing 1 to bit 2, opcode %0d", opcode));
+    end
+
+    // raise invalid beside the drop, then clear the flags one at a time
+    $display("dropped: an op that raises invalid, then a reserved op");
+    send_op(op_word(0, 1, 1, 0, 1, 1'b1));
+    drop_one(reserved_word(3));
+    settle("invalid and dropped");
+    check(status_expect == 2'b01 && dropped_expect.value, "bench model missed invalid or dropped");
+    reg_write(STATUS, 32'h1);
+    expect_reg(STATUS, 32'h4, "STATUS after clearing invalid beside dropped");
+    reg_write(STATUS, 32'h4);
+    expect_reg(STATUS, 32'h0, "STATUS after clearing dropped");
+
+    // hold reserved ops at the head with CTRL.enable clear, two in the queue and one offered
+    $display("dropped: three reserved ops offered with CTRL.enable clear");
+    reg_write(CTRL, 32'h2);
+    icount_before = icount_expect;
+    for (int n = 0; n < 3; n++)
+      ids[n] = push_op(reserved_word(2 + n % 2));
+    core_wait(60);
+    check(accept_cycle.exists(ids[0]) && accept_cycle.exists(ids[1]),
+          "op queue did not take two reserved ops");
+    check(!accept_cycle.exists(ids[2]), "reserved op left the head with enable clear");
+    expect_reg(STATUS, 32'h0, "STATUS with reserved ops waiting at the head");
+    core_wait(200);
+    expect_reg(STATUS, 32'h0, "STATUS 200 cycles later with enable clear");
+    check(!accept_cycle.exists(ids[2]), "reserved op left the head with enable clear");
+    $display("dropped: CTRL.enable set, the queued reserved ops leave");
+    reg_write(CTRL, 32'h3);
+    wait_accepted(ids[2], "third reserved op after enable set");
+    core_wait(8);
+    expect_reg(STATUS, 32'h4, "STATUS after enable set");
+    expect_reg(ICOUNT, icount_before, "ICOUNT after the held reserved ops");
+    reg_write(STATUS, 32'h4);
+
+    // a reserved op at the head and a real op behind it, with enable clear
+    $display("dropped: reserved op ahead of a real op with CTRL.enable clear");
+    reg_write(CTRL, 32'h2);
+    ids[0] = push_op(reserved_word(2));
+    ids[1] = push_op(op_word(1, 0, 0, 1, 0, 1'b0));
+    wait_accepted(ids[1], "real op behind a held reserved op");
+    core_wait(20);
+    expect_reg(STATUS, 32'h0, "STATUS with a reserved op held ahead of a real op");
+    reg_write(CTRL, 32'h3);
+    read_c(0);
+    settle("reserved op ahead of a real op");
+    reg_write(STATUS, 32'h4);
+
+    // A reserved op behind a real op that waits for the reads of the op before it reaches the
+    // head only when that op issues.
+    $display("dropped: reserved op behind a real op that waits for the feeder");
+    send_op(op_word(0, 0, 0, 0, 0, 1'b1));
+    send_op(op_word(1, 0, 0, 0, 1, 1'b0));
+    ids[0] = push_op(reserved_word(3));
+    wait_accepted(ids[0], "reserved op behind a waiting real op");
+    expect_reg(STATUS, 32'h0, "STATUS with a reserved op behind a waiting real op");
+    read_c(0);
+    read_c(1);
+    settle("reserved op behind a waiting real op");
+
+    // keep the flag over a ring reset, clear it with a core reset
+    $display("dropped: ring reset keeps the flag");
+    check(dropped_expect.value, "bench model lost the flag");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_wait(5);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_wait(4);
+    expect_reg(STATUS, 32'h4, "STATUS after a ring reset");
+    $display("dropped: core reset clears the flag");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_wait(4);
+    expect_reg(STATUS, 32'h0, "STATUS after a core reset");
+    expect_reg(CTRL, 32'h3, "CTRL after a core reset");
+    $display("dropped: core reset discards a reserved op held at the head");
+    reg_write(CTRL, 32'h2);
+    ids[0] = push_op(reserved_word(2));
+    wait_accepted(ids[0], "reserved op before a core reset");
+    core_wait(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_wait(40);
+    expect_reg(STATUS, 32'h0, "STATUS after a core reset with a reserved op held");
+    expect_reg(CTRL, 32'h3, "CTRL after a core reset with a reserved op held");
+
+    // sweep the drop across a read and a clearing write
+    $display("dropped: drops swept across STATUS reads and clearing writes");
+    sweep_drops();
+    reg_write(STATUS, 32'h4);
+    settle("drop sweep");
+
+    // Run the last part between two idle points with gating set throughout, so that G2 and the
+    // macro counts cover reserved ops beside real ones.
+    $display("dropped: waiting for an idle point");
+    core_wait(IDLE_CYCLES + 32);
+    check(!(macros_on || gates_on) || stretch_closed, "block not idle before the last stretch");
+    stretches_before = feeder_stretches;
+    drops_before = drop_probe_on() ? drop_counts["drop"] : 0;
+    $display("dropped: 12 reserved ops back to back");
+    for (int n = 0; n < 12; n++)
+      ids[n] = push_op(reserved_word(2 + n % 2));
+    wait_accepted(ids[11], "burst of reserved ops");
+    for (int n = 1; n < 12; n++)
+      check(accept_cycle[ids[n]] == accept_cycle[ids[0]] + n,
+            $sformatf("reserved op %0d of a burst accepted %0d edges after the first", n,
+                      accept_cycle[ids[n]] - accept_cycle[ids[0]]));
+    core_wait(8);
+    expect_reg(STATUS, 32'h4, "STATUS after a burst of reserved ops");
+    reg_write(STATUS, 32'h4);
+    $display("dropped: real and reserved ops mixed");
+    void'(push_op(op_word(0, 0, 0, 0, 0, 1'b0)));
+    void'(push_op(reserved_word(2)));
+    void'(push_op(reserved_word(3)));
+    void'(push_op(op_word(1, 0, 1, 1, 1, 1'b1)));
+    void'(push_op(reserved_word(3) | 32'h0000_0020));
+    void'(push_op(op_word(0, 0, 0, 1, 0, 1'b0)));
+    void'(push_op(reserved_word(2)));
+    read_c(0);
+    read_c(1);
+    settle("real and reserved ops mixed");
+    if (drop_probe_on())
+      check(drop_counts["drop"] - drops_before == 16,
+            $sformatf("%0d drop cycles for 16 reserved ops", drop_counts["drop"] - drops_before));
+    $display("dropped: waiting for the idle point that closes the stretch");
+    core_wait(IDLE_CYCLES + 32);
+    if (gates_on)
+      check(feeder_stretches == stretches_before + 1 && stretch_closed,
+            "G2 did not cover the stretch of reserved ops");
+    expect_reg(STATUS, {29'd0, dropped_expect.value, status_expect}, "STATUS at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
+  typedef string names_t [$];
+
+  // Chain the tests of a run that are joined by '+' (ring_events+dropped), since sign-off
+  // allows a bench 12 runs
+  function automatic names_t split_tests(input string list);
+    names_t names;
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  // Give each test about four times its own length in simulated time
+  function automatic real test_budget_us(input string name);
+    case (name)
+      "vectors", "ring_events": return 300.0;
+      "ordering", "dropped": return 120.0;
+      "core_reset": return 80.0;
+      "random", "ring": return 60.0;
+      default: return 30.0;
+    endcase
+  endfunction
+
   initial begin
+    names_t tests;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gating=%d", gating));
@@ -2693,19 +3132,22 @@ module tmu_tb;
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
     power_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "accumulate": test_accumulate();
-      "vectors": test_vectors();
-      "ordering": test_ordering();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_edges": test_reset_edges();
-      "ring": test_ring();
-      "ring_events": test_ring_events();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    tests = split_tests(test_name);
+    foreach (tests[n])
+      case (tests[n])
+        "workload": test_workload();
+        "random": test_random();
+        "accumulate": test_accumulate();
+        "vectors": test_vectors();
+        "ordering": test_ordering();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "reset_edges": test_reset_edges();
+        "ring": test_ring();
+        "ring_events": test_ring_events();
+        "dropped": test_dropped();
+        default: fail($sformatf("unknown test %s", tests[n]));
+      endcase
     idle_window();
 
     check(op_queue.size() == 0 && tw_queue.size() == 0 && cr_queue.size() == 0 &&
@@ -2723,18 +3165,18 @@ module tmu_tb;
     $finish;
   end
 
-  // Give each run about four times its own length in simulated time
+  // Add up the budgets of the tests of the run
   initial begin
     string name;
+    names_t tests;
+    real budget;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    case (name)
-      "vectors", "ring_events": watchdog_us = 300.0;
-      "ordering": watchdog_us = 120.0;
-      "core_reset": watchdog_us = 80.0;
-      "random", "ring": watchdog_us = 60.0;
-      default: watchdog_us = 30.0;
-    endcase
+    tests = split_tests(name);
+    budget = 0.0;
+    foreach (tests[n])
+      budget += test_budget_us(tests[n]);
+    watchdog_us = budget;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $error("BENCH FAIL watchdog after %0.1f us in test %s", watchdog_us, test_name);

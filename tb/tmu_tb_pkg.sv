@@ -149,6 +149,12 @@ package tmu_tb_pkg;
   longint macro_writes [MACROS] = '{default: 0};
   string stray_probes [$];
 
+  // The STATUS.dropped probe counts here by name: "bound", "drop" (cycles with a drop), "read"
+  // and "clear" (a read of STATUS or a write that clears bit 2 in the cycle of a drop) and
+  // "lost" (such a write after which the flag was clear). A scalar here would enter the dump of
+  // the workload run, which has to stay as it is.
+  longint drop_counts [string];
+
   function automatic string gate_name(input int gate);
     /* verilator no_inline_task */
     string names [GATES];
