@@ -475,7 +475,7 @@ $(SPARE_MAP): $(FINAL_DEF) scripts/spare_map.py
 signoff: $(FINAL_DEF) $(FINAL_DIR)/$(TOP).png handoff-views $(SIGNOFF_INPUTS)
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in base-check loop-report clock-report vt-mix cell-count spare-map final-check handoff exceptions-report integrator-read; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
