@@ -3,7 +3,8 @@ Entiat-TMU design review
 
 The plan was reviewed against the requirements before design work began, and again after the first
 full pass, which added DR12 and DR13. The table gives each fault that a review showed with a
-concrete case, and the fix made in the plan.
+concrete case, and the fix made in the plan. DR14 to DR19 are the ways in which STATUS.dropped, added
+in metal for release 1.3, can go wrong.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,65 @@ concrete case, and the fix made in the plan.
      - closed: the RTL already gave these priorities, and test=ring_events passes with the event
        and the access in one cycle for both registers. RTL copies in which the clear wins, or the
        write stores the value plus one, fail it
+   * - DR14
+     - STATUS.dropped is set, and a ring write of 0x4 that clears it is performed in the core cycle
+       in which the next reserved op is dropped. If the clear wins, the only record of the lost op
+       is gone. A read in that cycle could return the flag before or after the drop.
+     - medium
+     - The flag follows the rules of the other flags: a set wins over a clear in the same cycle, and
+       a read returns STATUS as it stood before the cycle's events.
+     - test=ring_events+dropped (a halving search for the cycle in which a drop and a STATUS access
+       meet, then a read and a clearing write swept around it), the gate check's probe that
+       confirms the same-cycle case, faults dropped_clear_wins and dropped_read_new
+     - closed: see runs/release-1.3.rst
+   * - DR15
+     - A core reset in mid-traffic must clear STATUS.dropped and a ring reset alone must keep it.
+       The flag's register has no asynchronous reset, and a reserved op held at the head when the
+       core reset comes must not set it afterwards.
+     - medium
+     - The synchronized core reset clears the flag and empties the queue. The ring reset does not
+       reach the core's registers.
+     - test=ring_events+dropped (ring reset keeps the flag, core reset clears it and discards a
+       held reserved op), make xsim, fault dropped_no_reset, sign-off's gate-level runs from
+       random starts
+     - closed: see runs/release-1.3.rst
+   * - DR16
+     - A reserved op waits at the head while CTRL.enable is clear. A flag set when the op is
+       accepted reports a drop that has not happened, and a driver that clears STATUS before it sets
+       CTRL.enable would then miss the real drop.
+     - medium
+     - The flag is set by the drop itself, at the head and with CTRL.enable set, one op each cycle.
+     - test=ring_events+dropped (two reserved ops queued and a third waiting with enable clear,
+       STATUS 0 until enable is set), fault dropped_at_accept
+     - closed: see runs/release-1.3.rst
+   * - DR17
+     - A queue full of reserved ops, or reserved ops mixed with real ones, must leave one a cycle
+       without stalling the port, and a real op behind them must still issue with its banks and
+       ICOUNT as before. A reserved op must not enable a macro or a feeder edge.
+     - low
+     - Nothing changes in the sequencer but the drop's new output. The flag is sticky, so several
+       drops set it once.
+     - test=ring_events+dropped (12 reserved ops on consecutive edges, then real and reserved ops
+       mixed, with gating on), test=ordering, test=vectors with reserved_op2 and reserved_op3,
+       make gate-check (G2 and M1 to M4 over that stretch)
+     - closed: see runs/release-1.3.rst
+   * - DR18
+     - The flag's register is a spare flop added in metal. Left off the scan chains it is neither
+       controllable nor observable in test, and a scan link added in metal between flops of
+       different clock branches can miss hold at FF.
+     - medium
+     - The metal-only ECO stage joins the flop to the chain link that it lengthens least (chain 2,
+       which grows to 483 flops), times both new links at the fast corner and puts spare buffers in
+       front of a link that misses the margin.
+     - make scan-sim on the released netlist, sign-off's shift mode at FF, views/tmu_scan.tsv
+     - closed: see runs/release-1.3.rst
+   * - DR19
+     - Behind the ring registers' clock gate, a drop in a cycle in which the gate is closed would be
+       lost unless the drop joined the gate's enable, which changes the gate rules and needs a new
+       gate term in metal.
+     - medium
+     - The flag's register hangs on the free-running core_clk, as CTRL does, so no gate enable
+       changes.
+     - make gate-check (G1 to G3 in every run), sign-off's equivalence of the ECO netlist with the
+       synthesized patched RTL
+     - closed: see runs/release-1.3.rst

@@ -75,6 +75,13 @@ says = "registers lie farther than 23 um from a cluster with a free cell of ever
 needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
 
 [[fault]]
+name = "base_layers_changed"
+build = "tests/faults/damage_def.py unplace build/tmu/final/tmu.def"
+command = "make -o build/tmu/final/tmu.def base-check"
+says = "base-check: FAIL"
+needs = ["build/tmu/final/tmu.def"]
+
+[[fault]]
 name = "ring_count_reset"
 patch = "tests/faults/ring_count_reset.patch"
 command = "make xsim"
