@@ -424,6 +424,7 @@ foreach link $stitched {
   lappend scan_pins "$spare/SI" "$next/SI"
 }
 set hold_buffers {}
+set scan_hold_margin [expr {[info exists ::env(SCAN_HOLD_MARGIN)] ? $::env(SCAN_HOLD_MARGIN) : $eco_hold_margin + 5}]
 for {set round 1} {$scan_pins ne ""} {incr round} {
   read_extraction $out/scan_round.spef
   set short {}
@@ -433,7 +434,7 @@ for {set round 1} {$scan_pins ne ""} {incr round} {
       error "ECO: the scan link into $pin is not timed"
     }
     puts [format "ECO: round %d, hold at %s %.1f ps" $round $pin $slack]
-    if {$slack < $eco_hold_margin + 5} {
+    if {$slack < $scan_hold_margin} {
       lappend short $pin
     }
   }

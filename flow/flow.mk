@@ -590,14 +590,18 @@ ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)-eco-$(ECO_NAME)
 
 eco-metal: $(ECO_METAL_DIR)/$(TOP).gds
 
+# SCAN_HOLD_MARGIN_PS overrides the hold margin of new scan links (the ECO hold
+# margin and 5 ps), so that a drill can make the stage buffer them.
+SCAN_HOLD_MARGIN_PS =
+
 $(ECO_METAL_DIR)/inputs.sha256: $(FINISH_DEF) FORCE
-	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/eco_metal.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
+	@$(STAMP) $@ '$(PNR) $(STREAM_GDS) $(SCAN_HOLD_MARGIN_PS)' flow/eco_metal.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
 	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF)
 
 $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v $(ECO_METAL_DIR)/$(TOP).spef &: \
   $(ECO_METAL_DIR)/inputs.sha256
 	$(call run_stage,eco_metal,flow/eco_metal.tcl,$(ECO_METAL_DIR),STAGE_INPUT=$(FINISH_DIR)/$(TOP).odb \
-	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco)
+	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco $(if $(SCAN_HOLD_MARGIN_PS),SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN_PS)))
 	@grep '^ECO:' $(ECO_METAL_DIR)/eco_metal.log
 	@cat $(ECO_METAL_DIR)/timing_summary.rpt
 	$(STREAM_GDS) $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds > $(ECO_METAL_DIR)/stream.log 2>&1 \
