@@ -184,3 +184,11 @@ floorplan check of the final DEF, hand-off views, exceptions report (the same 10
 endpoints), integrator read at SS, TT and FF (the models differ from flat timing by the insertion
 delay and at most +4.5, +1.6 and +1.2 ps beyond it), scan shift simulation of the 17 chains,
 four-state reset simulation and the gate check.
+
+Correction
+----------
+
+The layout of this run left the router 68 spacing markers between the VDD and VSS straps of M8
+and M9 over the lanes, which break the kit's rules M8.S.8 and M9.S.8. Sign-off does not judge those
+two rules, so the 0 markers above are judged markers only. runs/supply-markers.rst gives the cause
+and the fix of release 1.3.

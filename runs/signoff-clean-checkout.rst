@@ -61,3 +61,12 @@ branches), mutants, equiv, rtl, crossings and the retire goal (512 cycles). The 
 scripts passed: loop report (337.7 to 354.1 ps in the eight lanes), clock report, Vt mix (2.0% SLVT),
 cell count (41,469 placed), floorplan check on the final DEF, scan shift simulation of all 17
 chains and the four-state reset simulation.
+
+Correction
+----------
+
+Like every layout since the lane band's mesh was made denser, the layout of this run left the
+router spacing markers between the VDD and VSS straps of M8 and M9 over the lanes (68 on the
+layout of release 1.2), which break the kit's rules M8.S.8 and M9.S.8. Sign-off does not judge those
+two rules, so the 0 markers above are judged markers only. runs/supply-markers.rst gives the cause
+and the fix of release 1.3.

@@ -90,3 +90,12 @@ What the run leaves out
 * Paths that touch a macro, and the macros' power, rest on typical-only views and are estimates.
 * The two surviving mutants hold lane 3's clock gate open and keep the B0 read enable on between
   ops. Neither changes a port, as tb/README.rst explains.
+
+Correction
+----------
+
+Like every layout since the lane band's mesh was made denser, the layout of this run left the
+router spacing markers between the VDD and VSS straps of M8 and M9 over the lanes (68 on the
+layout of release 1.2), which break the kit's rules M8.S.8 and M9.S.8. Sign-off does not judge those
+two rules, so the 0 markers above are judged markers only. runs/supply-markers.rst gives the cause
+and the fix of release 1.3.
