@@ -26,6 +26,8 @@ tmu_shift.sdc          views/       constraints of the scan shift mode, written 
 tmu_spares.tsv         views/       spare map of the routed layout: each spare cell's
                                     kind, master, place, cluster, region, clock and
                                     whether it is free
+tmu_scan.tsv           views/       order of every scan chain from scan_in to scan_out, with
+                                    each chain's clock, length and output polarity
 tmu_loops.rpt          no           per-lane accumulate-loop report at SS with 5% OCV on the
                                     sign-off parasitics
 tmu.v                  no           routed netlist, scan chains included
@@ -65,7 +67,9 @@ so that the ring runs north to south through them.
 Power
 -----
 
-VDD and VSS are the M9 straps of the block's mesh, at an 8 µm pitch and 4 µm over the lanes. The
+VDD and VSS are the M9 straps of the block's mesh, 1.6 µm wide at an 8 µm pitch, and 1.0 µm wide at
+a 4 µm pitch over the lanes, where release 1.2 had 1.6 µm straps that broke the kit's wide-metal
+spacing (runs/supply-markers.rst). Take the LEF of release 1.3 for the supply pins. The
 block was signed off with bumps on a 50 µm pitch for each rail, the rails interleaved, each landing
 on the M9 straps under a 16 µm pad, and with the straps under each pad as the feed points. At the
 sustained workload it draws 53.8 mW, of which 35.2 mW is the macros' estimate and 18.6 mW the
@@ -155,12 +159,17 @@ the clock port's driver, which its bound counts.
 Spares and ECOs
 ---------------
 
-The base layers hold 715 spare cells in 55 clusters, within 22 µm of every register of the block,
-and views/tmu_spares.tsv lists them. A fix after tape-out is made in metal and vias only, so the
-32 copies keep their base layers, and the block's abstract, pins and outline stay as they are. The
-timing views of a changed block are written again from its own layout, and its sign-off shows with
-a [frozen] table that no base layer, pin or tree cell moved. A used spare flop is on no scan chain
-unless the change joins it to one, and the change's record says which.
+The base layers hold 715 spare cells in 55 clusters, and views/tmu_spares.tsv lists them and marks
+those that a change used. A fix after tape-out is made in metal and vias only, so the 32 copies keep
+their base layers, and the block's signal pins and outline stay as they are. The timing views of a
+changed block are written again from its own layout, and its sign-off shows with a [frozen] table
+that no base layer, pin or tree cell moved.
+
+Release 1.3 is such a change on the base layers of release 1.2: STATUS.dropped took 10 spares (a
+flop on the free-running core_clk and nine gates), and its flop joined scan chain 2. The supply
+straps over the lanes were built again in the same metal change. After it every register lies
+within 23 µm of a cluster with a free cell of every gate kind (22.03 µm at worst), against 22 µm
+on the base layers.
 
 Resets
 ------
@@ -174,8 +183,10 @@ Test
 ----
 
 scan_en selects shift mode, in which both clocks run at 100 MHz. Chains 0 to 15 run from scan_in[n]
-to scan_out[n] on core_clk with 481 or 482 flops, and chain 16 on ring_clk with 59 flops. The
-chains are stitched by placement, so their order is that of the routed netlist, which
-tests/scan/scan_chains.py traces. Every flop is a SDFHx1 with an inverting output, so a chain of odd
-length inverts its data. Every clock gate is open while scan_en is high. In functional mode hold
-scan_en at 0. The 55 spare flops are on no chain, their SI and SE tied low.
+to scan_out[n] on core_clk with 481 to 483 flops, and chain 16 on ring_clk with 59 flops. The
+chains are stitched by placement, and chain 2 holds the flop of STATUS.dropped (spare_09_flop_0),
+which the metal change joined to it. views/tmu_scan.tsv gives the order of every chain, as
+tests/scan/scan_chains.py traces it in the routed netlist. Every flop is a SDFHx1 with an inverting
+output, so a chain of odd length inverts its data. Every clock gate is open while scan_en is high.
+In functional mode hold scan_en at 0. The other 54 spare flops are on no chain, their SI and SE tied
+low.

@@ -427,29 +427,31 @@ Verification
 The reference model (model/tmu_model.py) computes every element with exact integers under the rules
 of Arithmetic, and model/gen_cases.py writes the directed vectors in tests/cases/. A vector file
 holds 1,026 words: A (256), B (256) and C (256) row by row, the op word, the expected C (256) and a
-flags word (bit 0 invalid, bit 1 overflow). The files are generated and say so.
+flags word (bit 0 invalid, bit 1 overflow, bit 2 dropped). The files are generated and say so.
 
 The self-checking testbench is written from this specification and the interface specification, and
 checks every result against its own model. Its runs take under 40 seconds together:
 
-==================  ==========================================================================
-Run                 Checks
-==================  ==========================================================================
-test=workload       back-to-back instructions on ping-pong tiles with loads in flight,
-                    FIGURE retire_interval and FIGURE lanes (DR11)
-test=random         random tiles, both instructions, accumulate and start from zero, two seeds
-test=vectors        every vector of tests/cases, with STATUS against the flags word (DR2, DR12)
-test=ordering       port ordering, back-pressure, reserved encodings, CTRL.enable (DR1)
-test=core_reset     core reset alone in mid-traffic, with gating on and enable clear (DR3, DR5)
-test=ring_reset     ring reset alone in mid-packet, then a packet right after it ends (DR4)
-test=reset_edges    a transfer on every port at the first edge of each reset and just after (DR6)
-test=ring           every register, forwarding, dropped and stray packets
-test=accumulate     ops accumulating into the C buffer of the op before them
-test=ring_events    ring reads and writes of STATUS and ICOUNT swept across the cycle of a flag
-                    event and of a retire (DR13)
-test=accumulate     the accumulate run again from a random state of every register, memory and
-                    bench variable, with the RTL assertions on
-==================  ==========================================================================
+========================  ==========================================================================
+Run                       Checks
+========================  ==========================================================================
+test=workload             back-to-back instructions on ping-pong tiles with loads in flight,
+                          FIGURE retire_interval and FIGURE lanes (DR11)
+test=random               random tiles, both instructions, accumulate and start from zero, two seeds
+test=vectors              every vector of tests/cases, with STATUS against the flags word (DR2, DR12)
+test=ordering             port ordering, back-pressure, reserved encodings, CTRL.enable (DR1)
+test=core_reset           core reset alone in mid-traffic, with gating on and enable clear (DR3, DR5)
+test=ring_reset           ring reset alone in mid-packet, then a packet right after it ends (DR4)
+test=reset_edges          a transfer on every port at the first edge of each reset and just after (DR6)
+test=ring                 every register, forwarding, dropped and stray packets
+test=accumulate           ops accumulating into the C buffer of the op before them
+test=ring_events+dropped  ring reads and writes of STATUS and ICOUNT swept across the cycle of a flag
+                          event and of a retire (DR13), then STATUS.dropped: each reserved opcode,
+                          clears, CTRL.enable clear, resets, a read and a clearing write swept across
+                          a drop, and bursts of reserved ops with gating on (DR14 to DR17)
+test=accumulate           the accumulate run again from a random state of every register, memory and
+                          bench variable, with the RTL assertions on
+========================  ==========================================================================
 
 Every run ends with an idle window of more than 4,096 core cycles. ``make gate-check`` runs the
 same bench on the RTL with probes bound into the clock gate cells and the macro models, and checks
