@@ -343,10 +343,29 @@ proc move_pin {iterm net} {
   puts "ECO: connect [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$net getName]"
 }
 
-# join each scan flop of the change to the chain link that it lengthens least
-# A link is a scan flop's SI net and the cell that drives it. The spare takes
-# the net on its SI, and the flop after it takes the spare's QN, so that the
-# chain gains one inverting stage. SE follows the flop after it.
+# read the base's chains, as the scan trace of its netlist orders them
+set chain_of [dict create]
+set chain_length [dict create]
+if {$scans ne ""} {
+  set stream [open $::env(SCAN_ORDER)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\d+)\t\d+\t(\S+)$} $line -> chain flop]} {
+      dict set chain_of $flop $chain
+      dict incr chain_length $chain
+    }
+  }
+  close $stream
+  if {[dict size $chain_of] == 0} {
+    error "ECO: no scan chain in $::env(SCAN_ORDER)"
+  }
+}
+
+# join each scan flop of the change to a link of the shortest chain of its clock
+# A link is a scan flop's SI net and the cell that drives it. Among the links
+# of the shortest chains, the one that the flop lengthens least is taken, so
+# that the chains stay balanced. The spare takes the net on its SI, and the
+# flop after it takes the spare's QN, so that the chain gains one inverting
+# stage. SE follows the flop after it.
 set stitched {}
 foreach name $scans {
   set spare [$block findInst [dict get $chosen $name]]
@@ -354,9 +373,12 @@ foreach name $scans {
   set spare_clock [clock_source [$spare findITerm CLK]]
   set best ""
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $chain_of $plain]} {
       continue
     }
+    set chain [dict get $chain_of $plain]
+    set length [dict get $chain_length $chain]
     set link [[$inst findITerm SI] getNet]
     if {$link eq "NULL"} {
       continue
@@ -377,14 +399,15 @@ foreach name $scans {
     lassign [pin_location [$inst findITerm SI]] next_x next_y
     set added [expr {abs($driver_x - $spare_x) + abs($driver_y - $spare_y) + abs($spare_x - $next_x) \
       + abs($spare_y - $next_y) - abs($driver_x - $next_x) - abs($driver_y - $next_y)}]
-    if {$best eq "" || $added < [lindex $best 1]} {
-      set best [list $inst $added $link [$driver getInst]]
+    if {$best eq "" || $length < [lindex $best 4] || ($length == [lindex $best 4] && $added < [lindex $best 1])} {
+      set best [list $inst $added $link [$driver getInst] $length $chain]
     }
   }
   if {$best eq ""} {
     error "ECO: no chain link on the clock of $name"
   }
-  lassign $best next added link driver
+  lassign $best next added link driver length chain
+  dict incr chain_length $chain
   set output [$spare findITerm QN]
   if {[$output getNet] eq "NULL"} {
     error "ECO: scan $name needs its QN on a net of the change"
@@ -392,8 +415,9 @@ foreach name $scans {
   move_pin [$spare findITerm SI] $link
   move_pin [$spare findITerm SE] [[$next findITerm SE] getNet]
   move_pin [$next findITerm SI] [$output getNet]
-  lappend stitched [list $name [$spare getName] [$driver getName] [$next getName] $added]
-  puts [format "ECO: scan %s joins the chain between %s and %s, %.1f um more" $name [$driver getName] [$next getName] $added]
+  lappend stitched [list $name [$spare getName] [$driver getName] [$next getName] $added $chain [dict get $chain_length $chain]]
+  puts [format "ECO: scan %s joins chain %d between %s and %s, %.1f um more, %d flops" $name $chain \
+    [$driver getName] [$next getName] $added [dict get $chain_length $chain]]
 }
 
 # take the wires off the touched nets and route them again
@@ -502,7 +526,7 @@ foreach buffer $hold_buffers {
   puts $record [format "%-12s %-24s %-8s   in front of %s" hold [lindex $buffer 0] buf [lindex $buffer 1]]
 }
 foreach link $stitched {
-  puts $record [format "scan: %s (%s) between %s and %s, %.1f um more" {*}$link]
+  puts $record [format "scan: %s (%s) between %s and %s, %.1f um more, chain %d now %d flops" {*}$link]
 }
 puts $record "nets rerouted: [llength $rerouted]"
 foreach name $rerouted {

@@ -595,13 +595,19 @@ eco-metal: $(ECO_METAL_DIR)/$(TOP).gds
 SCAN_HOLD_MARGIN_PS =
 
 $(ECO_METAL_DIR)/inputs.sha256: $(FINISH_DEF) FORCE
-	@$(STAMP) $@ '$(PNR) $(STREAM_GDS) $(SCAN_HOLD_MARGIN_PS)' flow/eco_metal.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
+	@$(STAMP) $@ '$(PNR) $(STREAM_GDS) $(SCAN_HOLD_MARGIN_PS)' flow/eco_metal.tcl tests/scan/scan_chains.py \
+	  flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
 	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF)
 
 $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v $(ECO_METAL_DIR)/$(TOP).spef &: \
   $(ECO_METAL_DIR)/inputs.sha256
+	@mkdir -p $(ECO_METAL_DIR)/base_scan
+	@tests/scan/scan_chains.py trace $(FINISH_DIR)/$(TOP).v $(ECO_METAL_DIR)/base_scan/chains.svh \
+	  --describe $(ECO_METAL_DIR)/base_scan/order.tsv > $(ECO_METAL_DIR)/base_scan/trace.log \
+	  || { cat $(ECO_METAL_DIR)/base_scan/trace.log; exit 1; }
 	$(call run_stage,eco_metal,flow/eco_metal.tcl,$(ECO_METAL_DIR),STAGE_INPUT=$(FINISH_DIR)/$(TOP).odb \
-	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco $(if $(SCAN_HOLD_MARGIN_PS),SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN_PS)))
+	  FLOW_SDC=$(FLOW_SDC) ECO_CHANGE=$(ECO)/change.eco SCAN_ORDER=$(ECO_METAL_DIR)/base_scan/order.tsv \
+	  $(if $(SCAN_HOLD_MARGIN_PS),SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN_PS)))
 	@grep '^ECO:' $(ECO_METAL_DIR)/eco_metal.log
 	@cat $(ECO_METAL_DIR)/timing_summary.rpt
 	$(STREAM_GDS) $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds > $(ECO_METAL_DIR)/stream.log 2>&1 \
