@@ -189,9 +189,9 @@ in metal for release 1.3, can go wrong.
        controllable nor observable in test, and a scan link added in metal between flops of
        different clock branches can miss hold at FF.
      - medium
-     - The metal-only ECO stage joins the flop to the chain link that it lengthens least (chain 2,
-       which grows to 483 flops), times both new links at the fast corner and puts spare buffers in
-       front of a link that misses the margin.
+     - The metal-only ECO stage joins the flop to a link of one of the shortest chains (chain 3,
+       which grows from 481 to 482 flops), times both new links at the fast corner and puts spare
+       buffers in front of a link that misses the margin (one here).
      - make scan-sim on the released netlist, sign-off's shift mode at FF, views/tmu_scan.tsv
      - closed: see runs/release-1.3.rst
    * - DR19

@@ -165,8 +165,9 @@ their base layers, and the block's signal pins and outline stay as they are. The
 changed block are written again from its own layout, and its sign-off shows with a [frozen] table
 that no base layer, pin or tree cell moved.
 
-Release 1.3 is such a change on the base layers of release 1.2: STATUS.dropped took 10 spares (a
-flop on the free-running core_clk and nine gates), and its flop joined scan chain 2. The supply
+Release 1.3 is such a change on the base layers of release 1.2: STATUS.dropped took 11 spares (a
+flop on the free-running core_clk, nine gates and a buffer for the hold of its scan link), and its
+flop joined scan chain 3. The supply
 straps over the lanes were built again in the same metal change. After it every register lies
 within 23 µm of a cluster with a free cell of every gate kind (22.03 µm at worst), against 22 µm
 on the base layers.
@@ -183,8 +184,8 @@ Test
 ----
 
 scan_en selects shift mode, in which both clocks run at 100 MHz. Chains 0 to 15 run from scan_in[n]
-to scan_out[n] on core_clk with 481 to 483 flops, and chain 16 on ring_clk with 59 flops. The
-chains are stitched by placement, and chain 2 holds the flop of STATUS.dropped (spare_09_flop_0),
+to scan_out[n] on core_clk with 481 or 482 flops, and chain 16 on ring_clk with 59 flops. The
+chains are stitched by placement, and chain 3 holds the flop of STATUS.dropped (spare_09_flop_0),
 which the metal change joined to it. views/tmu_scan.tsv gives the order of every chain, as
 tests/scan/scan_chains.py traces it in the routed netlist. Every flop is a SDFHx1 with an inverting
 output, so a chain of odd length inverts its data. Every clock gate is open while scan_en is high.

@@ -418,8 +418,10 @@ sequencer, where the drop is decided, and the ring registers is spare_09_flop_0,
 (Manhattan) from each. The next state takes a NAND2, three NOR2 and an AOI22 beside it (cluster 09,
 and one NOR2 of cluster 02), and the STATUS read data a NOR2, two inverters and an AOI22 of cluster
 22 beside the ring registers, which change the inputs of the AO32 in front of rdata[2]. The flag's
-flop joins scan chain 2 between two lane flops, 0.6 µm off their path, so the chain grows to 483
-flops. Its scan links meet hold at FF without a buffer.
+flop joins scan chain 3, one of the shortest, between two tile write flops and 19.0 µm off their
+path, so the chain grows from 481 to 482 flops and the chains stay balanced. The link into its SI
+missed the hold margin at FF (+8.7 ps), so a spare buffer of cluster 09 went in front of it (+21.9
+ps).
 
 Verification
 ------------
