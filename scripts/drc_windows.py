@@ -57,6 +57,56 @@ def cell_windows(path, die, columns, rows):
     return counts
 
 
+def net_wiring(path):
+    """Each net's routing statements, special nets apart, with the DEF's distance unit."""
+    text = open(path, encoding="utf-8").read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise ValueError(f"{path} has no units")
+    wiring = {}
+    for section in ("SPECIALNETS", "NETS"):
+        body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
+        if not body:
+            raise ValueError(f"{path} has no {section} section")
+        for net in re.split(r"^\s*- ", body.group(1), flags=re.M)[1:]:
+            name = net.split(None, 1)[0]
+            routes = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)|\bNEW\b", net)[1:]
+            wiring[(section, name)] = {" ".join(route.replace(";", " ").split()) for route in routes}
+    return int(units.group(1)), wiring
+
+
+def route_points(route):
+    """The points of one routing statement, a * taking the coordinate before it."""
+    points = []
+    last = [0, 0]
+    route = re.sub(r"RECT \( [^)]* \)", " ", route)
+    for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", route):
+        last = [last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)]
+        points.append(tuple(last))
+    return points
+
+
+def changed_windows(base, eco, die, columns, rows):
+    """Windows that a wire or via of the change crosses: routing that is new or gone."""
+    scale, before = net_wiring(base)
+    _, after = net_wiring(eco)
+    windows = {}
+    nets = 0
+    for key in set(before) | set(after):
+        differing = before.get(key, set()) ^ after.get(key, set())
+        if differing:
+            nets += 1
+        for route in differing:
+            points = route_points(route)
+            for start, end in zip(points, points[1:] or points):
+                for column in range(int(min(start[0], end[0]) / scale / (die[0] / columns)),
+                                    int(max(start[0], end[0]) / scale / (die[0] / columns)) + 1):
+                    for row in range(int(min(start[1], end[1]) / scale / (die[1] / rows)),
+                                     int(max(start[1], end[1]) / scale / (die[1] / rows)) + 1):
+                        windows.setdefault((column, row), set()).add(key[1])
+    return nets, windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", nargs="+", help="sign-off output folders of DRC draws")
@@ -64,6 +114,8 @@ def main():
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--json", help="write the windows of each draw here")
     parser.add_argument("--layout", help="routed DEF, to sort the windows not covered by whether they hold cells")
+    parser.add_argument("--changed", nargs=2, metavar=("BASE", "ECO"),
+                        help="DEFs before and after a change, to list the windows that its wiring crosses")
     options = parser.parse_args()
 
     # read each draw's clips
@@ -114,6 +166,19 @@ def main():
         print(f"drc_windows: {len(with_cells)} windows not covered hold standard cells: "
               + " ".join(f"{c},{r}" for c, r in with_cells))
         print(f"drc_windows: {len(missing) - len(with_cells)} windows not covered hold none")
+    if options.changed:
+        try:
+            nets, windows = changed_windows(*options.changed, options.die, columns, rows)
+        except (OSError, ValueError) as error:
+            print(f"drc_windows: FAIL, {error}")
+            return 1
+        reached = sorted(window for window in windows if window in covered)
+        unreached = sorted(window for window in windows if window not in covered)
+        print(f"drc_windows: the change rewires {nets} nets across {len(windows)} windows, "
+              f"{len(reached)} of them covered")
+        for window in unreached:
+            print(f"drc_windows: not covered, changed: {window[0]},{window[1]} "
+                  f"({', '.join(sorted(windows[window])[:4])})")
     if options.json:
         json.dump({folder: [list(cell) for cell in cells] for folder, cells in draws.items()},
                   open(options.json, "w"), indent=1)
