@@ -152,7 +152,9 @@ in metal for release 1.3, can go wrong.
      - test=ring_events+dropped (a halving search for the cycle in which a drop and a STATUS access
        meet, then a read and a clearing write swept around it), the gate check's probe that
        confirms the same-cycle case, faults dropped_clear_wins and dropped_read_new
-     - closed: see runs/release-1.3.rst
+     - closed: test=ring_events+dropped passes in sign-off's bench and on both netlists, the gate
+       check's probe sees one read and one clearing write in a drop cycle with the flag kept, and
+       dropped_clear_wins and dropped_read_new fail the bench (run release-1.3)
    * - DR15
      - A core reset in mid-traffic must clear STATUS.dropped and a ring reset alone must keep it.
        The flag's register has no asynchronous reset, and a reserved op held at the head when the
@@ -163,7 +165,8 @@ in metal for release 1.3, can go wrong.
      - test=ring_events+dropped (ring reset keeps the flag, core reset clears it and discards a
        held reserved op), make xsim, fault dropped_no_reset, sign-off's gate-level runs from
        random starts
-     - closed: see runs/release-1.3.rst
+     - closed: the dropped test and make xsim pass, dropped_no_reset fails the bench, and the
+       gate-level runs pass from three random starts and from all ones (run release-1.3)
    * - DR16
      - A reserved op waits at the head while CTRL.enable is clear. A flag set when the op is
        accepted reports a drop that has not happened, and a driver that clears STATUS before it sets
@@ -172,7 +175,7 @@ in metal for release 1.3, can go wrong.
      - The flag is set by the drop itself, at the head and with CTRL.enable set, one op each cycle.
      - test=ring_events+dropped (two reserved ops queued and a third waiting with enable clear,
        STATUS 0 until enable is set), fault dropped_at_accept
-     - closed: see runs/release-1.3.rst
+     - closed: the dropped test passes and dropped_at_accept fails the bench (run release-1.3)
    * - DR17
      - A queue full of reserved ops, or reserved ops mixed with real ones, must leave one a cycle
        without stalling the port, and a real op behind them must still issue with its banks and
@@ -183,7 +186,8 @@ in metal for release 1.3, can go wrong.
      - test=ring_events+dropped (12 reserved ops on consecutive edges, then real and reserved ops
        mixed, with gating on), test=ordering, test=vectors with reserved_op2 and reserved_op3,
        make gate-check (G2 and M1 to M4 over that stretch)
-     - closed: see runs/release-1.3.rst
+     - closed: the dropped test, test=ordering and test=vectors pass, and make gate-check holds G2
+       and M1 to M4 over the bursts (run release-1.3)
    * - DR18
      - The flag's register is a spare flop added in metal. Left off the scan chains it is neither
        controllable nor observable in test, and a scan link added in metal between flops of
@@ -193,7 +197,9 @@ in metal for release 1.3, can go wrong.
        which grows from 481 to 482 flops), times both new links at the fast corner and puts spare
        buffers in front of a link that misses the margin (one here).
      - make scan-sim on the released netlist, sign-off's shift mode at FF, views/tmu_scan.tsv
-     - closed: see runs/release-1.3.rst
+     - closed: make scan-sim passes on the released netlist, the link into the flag's SI got one
+       spare buffer (+8.7 to +21.9 ps at FF in the stage), and sign-off's shift hold at FF is
+       +11.3 ps (run release-1.3)
    * - DR19
      - Behind the ring registers' clock gate, a drop in a cycle in which the gate is closed would be
        lost unless the drop joined the gate's enable, which changes the gate rules and needs a new
@@ -203,4 +209,5 @@ in metal for release 1.3, can go wrong.
        changes.
      - make gate-check (G1 to G3 in every run), sign-off's equivalence of the ECO netlist with the
        synthesized patched RTL
-     - closed: see runs/release-1.3.rst
+     - closed: make gate-check holds G1 to G3 in every run, and equiv proves the clock and edge of
+       all 7,767 registers against the synthesized patched RTL (run release-1.3)

@@ -4,7 +4,7 @@ Entiat-TMU integration notes
 Entiat-TMU is delivered as one hardened block, tmu, placed once for each core. These notes give what
 you need to place it, feed it and time it inside the core. The ports, registers and transfers are
 in the Entiat-TMU interface, and the design and its margins in the Entiat-TMU plan. Every figure
-below comes from the sign-off run release-1.2 (runs/release-1.2.rst) unless it names another run.
+below comes from the sign-off run release-1.3 (runs/release-1.3.rst) unless it names another run.
 
 Views
 -----
@@ -73,7 +73,7 @@ spacing (runs/supply-markers.rst). Take the LEF of release 1.3 for the supply pi
 block was signed off with bumps on a 50 µm pitch for each rail, the rails interleaved, each landing
 on the M9 straps under a 16 µm pad, and with the straps under each pad as the feed points. At the
 sustained workload it draws 53.8 mW, of which 35.2 mW is the macros' estimate and 18.6 mW the
-logic (release 1.0: 55.7 and 20.5 mW), and the static drop is 2.51% on VDD and 1.96% on VSS at
+logic (release 1.0: 55.7 and 20.5 mW), and the static drop is 2.51% on VDD and 1.97% on VSS at
 0.7 V, against the specification's 3%. A
 bump grid that leaves part of the block farther from its bumps than that arrangement raises the
 drop, and the core's own drop adds to the block's.
@@ -89,9 +89,9 @@ mean.
 Clock       Corner  Insertion delay, ps  Skew at the port
                                          registers, ps
 ==========  ======  ===================  ======================
-core_clk    SS      166.5                10.9
-core_clk    TT      125.8                9.0
-core_clk    FF      104.3                7.5
+core_clk    SS      165.6                11.0
+core_clk    TT      125.2                9.1
+core_clk    FF      103.8                7.6
 ring_clk    SS      112.0                3.0
 ring_clk    TT      85.2                 2.8
 ring_clk    FF      70.8                 2.8
@@ -100,7 +100,7 @@ ring_clk    FF      70.8                 2.8
 Over all 7,760 registers of core_clk, the 53 spare flops on it included, the skew is 20.6 ps at SS
 (``make clock-report``), and the slowest clock edge at a register is 33.4 ps. The macros are
 clocked 13 to 36 ps ahead of the registers' mean at SS, on purpose, so that their inputs need fewer
-hold buffers. Worst setup slack inside the block is +78.2 ps at SS and worst hold slack +11.1 ps at
+hold buffers. Worst setup slack inside the block is +78.2 ps at SS and worst hold slack +11.3 ps at
 FF.
 
 The port budgets are the specification's: 530 ps for the op port, 590 ps for the tile write port,
@@ -108,7 +108,7 @@ The port budgets are the specification's: 530 ps for the op port, 590 ps for the
 port registers. Every data port has one buffer between the pin and its register. The timing models
 see only the clock at the block's pin, so a core that times the block by its models must launch and
 capture its interface registers with the block's insertion delay added, or it reads the port paths
-off by that much (see below). Hold has +11.1 ps of margin at FF, and flat timing at a top reads
+off by that much (see below). Hold has +11.3 ps of margin at FF, and flat timing at a top reads
 hold inside a block a few picoseconds worse, so time the block flat with the core, or check the
 core's hold against the FF model, before you fix the core's own hold.
 
@@ -127,30 +127,30 @@ the three corners:
 Group        SS setup           TT setup           FF setup
              model / flat       model / flat       model / flat
 ===========  =================  =================  =================
-op\_         61.2 / 174.8       217.2 / 306.4      306.4 / 380.2
-tw\_         9.1 / 141.7        161.8 / 258.2      248.6 / 321.2
-cr\_         151.0 / 261.4      305.0 / 396.6      391.7 / 472.7
+op\_         64.2 / 175.6       219.4 / 307.6      308.1 / 380.9
+tw\_         11.0 / 141.8       163.2 / 258.8      249.6 / 321.5
+cr\_         152.8 / 261.4      306.3 / 397.2      392.7 / 472.8
 ring_in\_    1775.7 / 1873.9    1991.0 / 2060.9    2111.9 / 2163.4
 ring_out\_   1850.8 / 1815.3    2032.5 / 2028.2    2137.5 / 2144.0
-scan\_       1.9 / 188.9        170.1 / 310.7      264.1 / 376.3
-core_rst_n   1165.8 / 1038.8    1184.5 / 1086.3    1195.0 / 1111.7
+scan\_       3.7 / 189.7        171.3 / 310.7      265.1 / 376.5
+core_rst_n   1165.0 / 1038.8    1183.9 / 1086.3    1194.4 / 1111.7
 ===========  =================  =================  =================
 
 ===========  =================  =================  =================
 Group        SS hold            TT hold            FF hold
              model / flat       model / flat       model / flat
 ===========  =================  =================  =================
-op\_         −70.0 / 81.4       −58.7 / 55.5       −56.7 / 38.9
-tw\_         −109.5 / 40.6      −90.8 / 22.1       −83.6 / 11.1
-cr\_         −84.2 / 67.9       −74.4 / 38.7       −73.3 / 21.6
-ring_in\_    63.2 / 179.3       33.8 / 121.8       17.2 / 89.4
+op\_         −70.1 / 80.5       −58.8 / 55.4       −56.8 / 38.5
+tw\_         −108.6 / 40.6      −90.1 / 22.7       −83.1 / 11.3
+cr\_         −83.3 / 67.9       −73.5 / 39.5       −72.6 / 22.0
+ring_in\_    63.2 / 179.3       33.9 / 121.8       17.2 / 89.4
 ring_out\_   53.3 / 168.9       21.8 / 108.6       5.0 / 76.2
-scan\_       −100.4 / 47.2      −82.3 / 30.7       −77.6 / 17.7
+scan\_       −99.3 / 47.3       −81.8 / 31.3       −77.0 / 17.8
 core_rst_n   false path         false path         false path
 ===========  =================  =================  =================
 
 The difference between model and flat timing is the block's insertion delay, which the top sees
-only as latency inside the model. What remains is at most +4.5 ps at SS, +1.6 ps at TT and +1.2 ps
+only as latency inside the model. What remains is at most +4.5 ps at SS, +1.5 ps at TT and +1.1 ps
 at FF on the model's optimistic side, against the read's tolerance of 10 ps: the
 models were written with the finish stage's parasitics while sign-off extracts afresh, and the
 model's hold tables are a little pessimistic at the core ports. The reset row keeps the delay of

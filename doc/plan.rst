@@ -474,37 +474,45 @@ the block from a clean checkout to GDS and runs all of these.
 As built
 --------
 
-The estimates above were replaced by these measured figures of the release run release-1.2
-(runs/release-1.2.rst), with release-1.1's beside them. The outline is frozen at the figures of RTL
+The estimates above were replaced by these measured figures of the release run release-1.3
+(runs/release-1.3.rst), with release-1.2's beside them. The outline is frozen at the figures of RTL
 freeze, and the die area is a limit of the specification. Since the freeze the RTL has changed for
 DR12, its assertions wait for their domain's reset, and the flags that serve only those assertions
-stay out of synthesis; the last two left the netlist unchanged. Release 1.2 changed no RTL.
+stay out of synthesis. The last two left the netlist unchanged. Release 1.2 changed no RTL, and
+release 1.3 changed it by the patch of STATUS.dropped, which went into the 1.2 layout in metal.
 
 ======================================  ===================================  ===========================
-Figure                                  As built, release 1.2                release 1.1
+Figure                                  As built, release 1.3                release 1.2
 ======================================  ===================================  ===========================
-cells at synthesis                      38,514, with 7,766 flops             the same
+cells at synthesis                      38,514 in the base layers, with      38,514
+                                        7,766 flops, and 38,687 for the
+                                        patched RTL, with 7,767
 die                                     113.40 × 169.02 µm                   the same
 core                                    111.24 × 166.86 µm, 1.5 times as     the same
                                         tall as wide
-utilization                             58.2% at placement with the spares,  57.8%, 58.7%
+utilization                             58.2% at placement with the spares,  the same
                                         58.8% routed
-placed cells                            42,778, 715 of them spares           42,612
-spare cells                             715 in 55 clusters, 76.2 µm²         none
-threshold flavours                      RVT 92.2%, LVT 6.3%, SLVT 1.5%       RVT 93.4%, LVT 5.3%,
-                                                                             SLVT 1.3%
-lane fences                             69.3 to 70.1% of own cells, 71.0 to  69.2 to 69.8%, 70.5 to
-                                        72.5% with added buffers and spares  71.8%
-scan chains                             16 of 481 or 482 flops on core_clk,  the same
-                                        1 of 59 on ring_clk, spares on none
-setup slack at SS, hold slack at FF     +78.2 ps, +11.1 ps                   +56.5 ps, +11.7 ps
-accumulate loop slack at SS             +271.0 to +319.8 ps                  +184.5 to +335.0 ps
-hold buffers in front of the macros     50, 35 of them before B0             212
-logic power at the workload             18.65 mW                             18.78 mW
-power at the workload                   53.8 mW, 35.2 mW of it in the        53.9 mW, 35.2 mW of it in
-                                        macros (estimate)                    the macros (estimate)
-static drop                             VDD 2.51%, VSS 1.96%                 VDD 2.51%, VSS 1.97%
+placed cells                            42,778, 715 of them spares, 11 of    42,778, no spare used
+                                        those used
+spare cells                             715 in 55 clusters, 76.2 µm²         the same
+threshold flavours                      RVT 92.2%, LVT 6.3%, SLVT 1.5%       the same
+lane fences                             69.3 to 70.1% of own cells, 71.0 to  the same
+                                        72.5% with added buffers and spares
+scan chains                             16 of 481 or 482 flops on core_clk,  16 of 481 or 482, 1 of
+                                        1 of 59 on ring_clk, one spare flop  59, no spare on a chain
+                                        on chain 3
+setup slack at SS, hold slack at FF     +78.2 ps, +11.3 ps                   +78.2 ps, +11.1 ps
+accumulate loop slack at SS             +271.0 to +319.8 ps                  the same
+lane M8 and M9 straps                   1.0 µm at a 4 µm pitch               1.6 µm, 68 router markers
+logic power at the workload             18.64 mW                             18.65 mW
+power at the workload                   53.8 mW, 35.2 mW of it in the        the same
+                                        macros (estimate)
+static drop                             VDD 2.51%, VSS 1.97%                 VDD 2.51%, VSS 1.96%
 ======================================  ===================================  ===========================
+
+Release 1.3 kept every cell of the 1.2 layout where it was. The flag took spare cells that the base
+layers already held, and the change rerouted only the nets that it touched and the supply straps
+over the lanes, so its figures differ from 1.2's by a few tenths of a picosecond and microwatt.
 
 Release 1.2 added the spares of section Spares to the base layers and built the layout again
 around them, with the same flow settings. Their stage fixes the clusters after placement and
