@@ -11,7 +11,8 @@ import klayout.lay as klay
 MACRO_SIZES = {"fakeram7_256x32": (8.36, 42.0), "fakeram7_64x256": (33.25, 46.8), "fakeregfile_128x64": (8.36, 33.6)}
 LAYERS = {"die": (1, 0, "#808080", "#808080"), "macro": (2, 0, "#6a8f3a", "#8fbf4f"),
           "fence": (3, 0, "#5070a0", "#5070a0"), "gated": (4, 0, "#e0a020", "#f0c040"),
-          "core_clk": (5, 0, "#f0f0f0", "#ffffff"), "ring_clk": (6, 0, "#d03030", "#f04040")}
+          "core_clk": (5, 0, "#f0f0f0", "#ffffff"), "ring_clk": (6, 0, "#d03030", "#f04040"),
+          "used": (7, 0, "#30d0f0", "#30d0f0")}
 CLUSTER_SIZE = 3.0
 
 
@@ -79,7 +80,8 @@ def main():
         if len(fields) != 9:
             print(f"spare_picture: FAIL, spare map line not understood: {line.strip()[:60]}")
             return 1
-        cluster = clusters.setdefault(fields[5], {"xs": [], "ys": [], "clock": None})
+        cluster = clusters.setdefault(fields[5], {"xs": [], "ys": [], "clock": None, "used": 0})
+        cluster["used"] += fields[8] == "used"
         cluster["xs"].append(float(fields[3]))
         cluster["ys"].append(float(fields[4]))
         if fields[1] == "flop":
@@ -92,6 +94,10 @@ def main():
         y = sum(cluster["ys"]) / len(cluster["ys"])
         half = CLUSTER_SIZE / 2
         top.shapes(index[cluster["clock"]]).insert(kdb.DBox(x - half, y - half, x + half, y + half))
+
+        # frame the clusters that a change took cells from
+        if cluster["used"]:
+            top.shapes(index["used"]).insert(outline((x - 2 * half, y - 2 * half, x + 2 * half, y + 2 * half), 0.6))
     cells = sum(len(cluster["xs"]) for cluster in clusters.values())
     if cells == 0:
         print(f"spare_picture: FAIL, {options.spares} lists no spare cell")
@@ -115,7 +121,9 @@ def main():
     width = 480
     height = round(width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
     view.save_image(options.picture, width, height)
-    print(f"spare_picture: wrote {options.picture} with {cells} spare cells in {len(clusters)} clusters")
+    used = sum(cluster["used"] for cluster in clusters.values())
+    print(f"spare_picture: wrote {options.picture} with {cells} spare cells in {len(clusters)} clusters, "
+          f"{used} used")
     return 0
 
 
