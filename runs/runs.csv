@@ -32,3 +32,7 @@ eco-drill,eco signoff,78.2,0,11.1,,0,6441.7,18.65,eco-drill.rst
 release-1.2,release,78.2,0,11.1,0,0,6441.7,18.65,release-1.2.rst
 drc-draws-1.2,drc seeds 2 to 17,,,,,0,,,release-1.2.rst
 eco-drill-drc,drc seeds 2 to 11,,,,,0,,,eco-drill.rst
+supply-markers-1.2,router check of the 1.2 layout,,,,,68,,,supply-markers.rst
+release-1.3,release,78.2,0,11.3,0,0,6441.7,18.64,release-1.3.rst
+eco-scan-drill,eco stage,,,,,0,,,release-1.3.rst
+drc-draws-1.3,drc seeds 2 to 19,,,,,0,,,release-1.3.rst

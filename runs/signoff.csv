@@ -5,18 +5,18 @@ tmu,bench_retire_interval,512
 tmu,cell_area_um2,6441.69
 tmu,core_area_um2,18561.5
 tmu,die_area_um2,19166.9
-tmu,excepted_endpoints,420
+tmu,excepted_endpoints,424
 tmu,exceptions,10
-tmu,hold_slack_ns,0.01114
-tmu,logic_power_mw,18.6478
+tmu,hold_slack_ns,0.011342
+tmu,logic_power_mw,18.6417
 tmu,max_delays_ns,6.176
 tmu,period_ns,1.176
-tmu,power_mw,53.7997
+tmu,power_mw,53.7935
 tmu,retire_overhead_cycles,0
-tmu,setup_slack_ns,0.078208
-tmu,synth_cells,38508
-tmu,timed_endpoints,33722
-tmu,wire_length_um,290930
+tmu,setup_slack_ns,0.078209
+tmu,synth_cells,38681
+tmu,timed_endpoints,33726
+tmu,wire_length_um,291370
 tmu-eco-drill,bench_idle_start_ns,5867
 tmu-eco-drill,bench_lanes,8
 tmu-eco-drill,bench_retire_interval,512
