@@ -33,7 +33,9 @@ How it was run
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` ran in a fresh clone of commit 3ece15e beside
 the locked limits, with an empty build folder and the flow at its pinned 4 threads, and then
 ``signoff run signoff/tmu.toml --release -j 8`` in the same clone. The commits after 3ece15e change
-documents, runs/ and the reporting script scripts/drc_windows.py only.
+documents, runs/ and the reporting scripts scripts/drc_windows.py and scripts/spare_picture.py only.
+CI (``.ci/run`` with an empty HOME, from a fresh clone) passed on e6fbeab, whose code is that of the
+release commit.
 
 ::
 
