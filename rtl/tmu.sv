@@ -135,6 +135,7 @@ module tmu
   logic                 complete_clk;
   logic                 set_invalid;
   logic                 set_overflow;
+  logic                 dropped;
   logic                 retire;
 
   // port staging clocks
@@ -201,6 +202,7 @@ module tmu
     .done         (access_done),
     .set_invalid  (set_invalid),
     .set_overflow (set_overflow),
+    .set_dropped  (dropped),
     .retire       (retire),
     .ctrl_enable  (ctrl_enable),
     .ctrl_gating  (ctrl_gating),
@@ -245,6 +247,7 @@ module tmu
     .grp_row         (grp_row),
     .grp_col         (grp_col),
     .grp_last        (grp_last),
+    .dropped         (dropped),
     .retire          (retire)
   );
 

@@ -17,6 +17,7 @@ module tmu_ring_regs (
   // events
   input  logic        set_invalid,
   input  logic        set_overflow,
+  input  logic        set_dropped,
   input  logic        retire,
 
   // control
@@ -38,6 +39,8 @@ module tmu_ring_regs (
   logic        perform;
   logic [1:0]  status_clear;
   logic [31:0] read_value;
+  logic        dropped;
+  logic        dropped_clear;
 
   tmu_sync u_req_sync (
     .clk (clk),
@@ -52,13 +55,14 @@ module tmu_ring_regs (
 
   assign access = req_sync && !ack;
   assign perform = access && !rst;
-  assign busy = access || set_invalid || set_overflow || retire;
+  assign busy = access || set_invalid || set_overflow || set_dropped || retire;
   assign status_clear = (perform && write && addr == ADDR_STATUS) ? wdata[1:0] : 2'b00;
+  assign dropped_clear = perform && write && addr == ADDR_STATUS && wdata[2];
 
   always_comb begin
     case (addr)
       ADDR_CTRL:   read_value = {30'd0, ctrl};
-      ADDR_STATUS: read_value = {30'd0, status};
+      ADDR_STATUS: read_value = {29'd0, dropped, status};
       ADDR_ICOUNT: read_value = icount;
       default:     read_value = '0;
     endcase
@@ -76,13 +80,16 @@ module tmu_ring_regs (
   assign ctrl_enable = ctrl[0];
   assign ctrl_gating = ctrl[1];
 
-  // Let a flag set win over its clear, and a write win over a retire
+  // Let a flag set win over its clear, and a write win over a retire. The dropped flag sits
+  // behind the gate with the other flags, since a drop opens the gate like their events do.
   always_ff @(posedge gclk) begin
     if (rst) begin
       status <= '0;
+      dropped <= 1'b0;
       icount <= '0;
     end else begin
       status <= (status & ~status_clear) | {set_overflow, set_invalid};
+      dropped <= (dropped && !dropped_clear) || set_dropped;
       if (perform && write && addr == ADDR_ICOUNT) begin
         icount <= wdata;
       end else if (retire) begin

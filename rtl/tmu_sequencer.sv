@@ -53,6 +53,7 @@ module tmu_sequencer
   output logic [3:0]         grp_row,
   output logic [GROUP_W-1:0] grp_col,
   output logic               grp_last,
+  output logic               dropped,
   input  logic               retire
 );
 
@@ -184,6 +185,8 @@ module tmu_sequencer
     drop = q_valid[0] && q_op[0].opcode[1] && enable;
     pop = issue || drop;
   end
+
+  assign dropped = drop;
 
   // Collect what a newly accepted item must wait for
   always_comb begin
