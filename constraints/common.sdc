@@ -11,6 +11,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+# Bound each crossing and reset wire by one functional core_clk period, in every mode
+set crossing_delay 1000
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,7 +30,7 @@ set_timing_derate -late 1.10 -cell_check $typical_only
 
 # asynchronous resets
 # core_rst_n is asynchronous and only enters its two-flop synchronizer, so its wire is bounded to one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $crossing_delay -from [get_ports core_rst_n]
 # A synchronizer's first stage needs no hold check on an asynchronous pin.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n is asynchronous and only enters its two-flop synchronizer, so its wire is bounded to one ring period.
@@ -38,10 +41,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # core_clk and ring_clk crossings
 # The ring node's request level and the access it holds stable cross into core_clk, where the request passes a
 # two-flop synchronizer before the held fields are read. One core period keeps them settled well before that.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_delay -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The acknowledge level and the read data and done bit it holds stable cross back into ring_clk behind a
 # two-flop synchronizer. The same bound of one core period applies.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $crossing_delay -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so hold between them has no meaning.

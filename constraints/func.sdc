@@ -1,6 +1,6 @@
 # Entiat-TMU functional mode
 
-set core_period 1176
+set core_period 1000
 set ring_period 5000
 source [file join [file dirname [info script]] common.sdc]
 

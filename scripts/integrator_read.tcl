@@ -34,7 +34,7 @@ set budgets [list \
   ring_out_ ring_clk 2500 {ring_out_*} \
   scan_ core_clk 588 $scan_core \
   scan_ ring_clk 2500 {scan_in[16] scan_out[16]}]
-set resets {core_rst_n 1176 ring_rst_n 5000}
+set resets {core_rst_n 1000 ring_rst_n 5000}
 set groups {op_ tw_ cr_ ring_in_ ring_out_ scan_ reset}
 
 proc group_ports {group} {
@@ -443,7 +443,7 @@ if {$role eq "flat"} {
   }
 
   # clocks, drivers, loads and derates of the core
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
   create_clock -name ring_clk -period 5000 [get_ports ring_clk]
   set_clock_uncertainty -setup 35 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]

@@ -6,7 +6,7 @@ module xsim_tb;
 
   typedef logic [5:0][7:0] packet_t;
 
-  localparam real CORE_PERIOD_NS = 1.176;
+  localparam real CORE_PERIOD_NS = 1.0;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int RESET_RING_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 8;
