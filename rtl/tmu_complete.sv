@@ -28,7 +28,7 @@ module tmu_complete
 );
 
   localparam int INDEX_W = $clog2(LANES);
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
   // Widen the grid by 26 bits on each side for the exact sum, LSB 2^-74
   localparam int BELOW = 26;
@@ -258,10 +258,36 @@ module tmu_complete
 
   assign c_aligned = ALIGN_W'(c_significand_s3) << c_shift_s3;
   assign c_placed = {c_aligned[ALIGN_W-1:25], |c_aligned[24:0]};
-  assign s_placed = TOTAL_W'({magnitude_s3, BELOW'(0)});
 
-  // Add or subtract the magnitudes. A difference is the sum plus the complement of C, which is one short
-  // where the sum is the larger and is the complement of C minus the sum otherwise.
+  // Register the placed C apart from the add, because the shift and the 137-bit add do not fit one
+  // cycle at 1.0 GHz. The completion unit has 16 cycles for every 8 elements, so the stage costs no
+  // throughput.
+  logic [TOTAL_W-1:0]     c_placed_s4;
+  logic [MAGNITUDE_W-1:0] magnitude_s4;
+  logic                   sum_sign_s4;
+  logic                   c_sign_s4;
+  logic [7:0]             base_s4;
+  logic                   zero_sign_s4;
+  logic                   special_s4;
+  logic                   nan_s4;
+  logic                   invalid_s4;
+
+  always_ff @(posedge clk) begin
+    c_placed_s4 <= c_placed;
+    magnitude_s4 <= magnitude_s3;
+    sum_sign_s4 <= sum_sign_s3;
+    c_sign_s4 <= c_sign_s3;
+    base_s4 <= base_s3;
+    zero_sign_s4 <= zero_sign_s3;
+    special_s4 <= special_s3;
+    nan_s4 <= nan_s3;
+    invalid_s4 <= invalid_s3;
+  end
+
+  assign s_placed = TOTAL_W'({magnitude_s4, BELOW'(0)});
+
+  // Add or subtract the magnitudes (stage 5). A difference is the sum plus the complement of C, which is
+  // one short where the sum is the larger and is the complement of C minus the sum otherwise.
   logic               subtract;
   logic [TOTAL_W-1:0] addend;
   logic [TOTAL_W-1:0] partial;
@@ -270,9 +296,9 @@ module tmu_complete
   logic               c_larger;
   logic [TOTAL_W-1:0] total;
 
-  assign subtract = sum_sign_s3 ^ c_sign_s3;
+  assign subtract = sum_sign_s4 ^ c_sign_s4;
 
-  assign addend = c_placed ^ {TOTAL_W{subtract}};
+  assign addend = c_placed_s4 ^ {TOTAL_W{subtract}};
   assign {carry, partial} = (TOTAL_W + 1)'(s_placed) + (TOTAL_W + 1)'(addend);
   assign partial_plus_one = s_placed + addend + TOTAL_W'(1);
 
@@ -288,25 +314,25 @@ module tmu_complete
     end
   end
 
-  logic [TOTAL_W-1:0] total_s4;
-  logic               sign_s4;
-  logic [7:0]         base_s4;
-  logic               zero_sign_s4;
-  logic               special_s4;
-  logic               nan_s4;
-  logic               invalid_s4;
+  logic [TOTAL_W-1:0] total_s5;
+  logic               sign_s5;
+  logic [7:0]         base_s5;
+  logic               zero_sign_s5;
+  logic               special_s5;
+  logic               nan_s5;
+  logic               invalid_s5;
 
   always_ff @(posedge clk) begin
-    total_s4 <= total;
-    sign_s4 <= c_larger ? c_sign_s3 : sum_sign_s3;
-    base_s4 <= base_s3;
-    zero_sign_s4 <= zero_sign_s3;
-    special_s4 <= special_s3;
-    nan_s4 <= nan_s3;
-    invalid_s4 <= invalid_s3;
+    total_s5 <= total;
+    sign_s5 <= c_larger ? c_sign_s4 : sum_sign_s4;
+    base_s5 <= base_s4;
+    zero_sign_s5 <= zero_sign_s4;
+    special_s5 <= special_s4;
+    nan_s5 <= nan_s4;
+    invalid_s5 <= invalid_s4;
   end
 
-  // Normalize (stage 5), keeping 24 bits and the round bit
+  // Normalize (stage 6), keeping 24 bits and the round bit
   logic [7:0]         leading;
   logic [7:0]         trailing;
   logic               total_zero;
@@ -317,14 +343,14 @@ module tmu_complete
     .WIDTH(TOTAL_W),
     .COUNT_W(8)
   ) u_leading (
-    .value(total_s4),
+    .value(total_s5),
     .count(leading),
     .all_zero(total_zero)
   );
 
   // Count trailing zeros for the sticky bit
   for (genvar i = 0; i < TOTAL_W; i++) begin : g_reverse
-    assign total_reversed[i] = total_s4[TOTAL_W-1-i];
+    assign total_reversed[i] = total_s5[TOTAL_W-1-i];
   end
 
   tmu_lzc #(
@@ -336,7 +362,7 @@ module tmu_complete
     .all_zero()
   );
 
-  assign normalized = total_s4 << leading;
+  assign normalized = total_s5 << leading;
 
   // Set sticky when the lowest one lies below the round bit
   logic sticky;
@@ -344,45 +370,45 @@ module tmu_complete
   assign sticky = (9'(leading) + 9'(trailing)) < 9'(TOTAL_W - 25);
 
   // Note that every nonzero total is 2^-74 or more, so no result needs a flush.
-  logic [22:0] fraction_s5;
-  logic        round_s5;
-  logic        sticky_s5;
-  logic [7:0]  exponent_s5;
-  logic        sign_s5;
-  logic        zero_s5;
-  logic        zero_sign_s5;
-  logic        special_s5;
-  logic        nan_s5;
-  logic        invalid_s5;
+  logic [22:0] fraction_s6;
+  logic        round_s6;
+  logic        sticky_s6;
+  logic [7:0]  exponent_s6;
+  logic        sign_s6;
+  logic        zero_s6;
+  logic        zero_sign_s6;
+  logic        special_s6;
+  logic        nan_s6;
+  logic        invalid_s6;
 
   always_ff @(posedge clk) begin
-    fraction_s5 <= normalized[TOTAL_W-2 -: 23];
-    round_s5 <= normalized[TOTAL_W-25];
-    sticky_s5 <= sticky;
-    exponent_s5 <= base_s4 - leading;
-    sign_s5 <= sign_s4;
-    zero_s5 <= total_zero;
-    zero_sign_s5 <= zero_sign_s4;
-    special_s5 <= special_s4;
-    nan_s5 <= nan_s4;
-    invalid_s5 <= invalid_s4;
+    fraction_s6 <= normalized[TOTAL_W-2 -: 23];
+    round_s6 <= normalized[TOTAL_W-25];
+    sticky_s6 <= sticky;
+    exponent_s6 <= base_s5 - leading;
+    sign_s6 <= sign_s5;
+    zero_s6 <= total_zero;
+    zero_sign_s6 <= zero_sign_s5;
+    special_s6 <= special_s5;
+    nan_s6 <= nan_s5;
+    invalid_s6 <= invalid_s5;
   end
 
-  // Round to nearest even (stage 6), a carry out of the fraction stepping the exponent
+  // Round to nearest even (stage 7), a carry out of the fraction stepping the exponent
   logic        increment;
   logic [30:0] rounded;
   logic [31:0] result;
 
-  assign increment = round_s5 & (sticky_s5 | fraction_s5[0]);
-  assign rounded = {exponent_s5, fraction_s5} + 31'(increment);
+  assign increment = round_s6 & (sticky_s6 | fraction_s6[0]);
+  assign rounded = {exponent_s6, fraction_s6} + 31'(increment);
 
   always_comb begin
-    if (special_s5) begin
-      result = nan_s5 ? QUIET_NAN : {sign_s5, 8'hFF, 23'd0};
-    end else if (zero_s5) begin
-      result = {zero_sign_s5, 31'd0};
+    if (special_s6) begin
+      result = nan_s6 ? QUIET_NAN : {sign_s6, 8'hFF, 23'd0};
+    end else if (zero_s6) begin
+      result = {zero_sign_s6, 31'd0};
     end else begin
-      result = {sign_s5, rounded};
+      result = {sign_s6, rounded};
     end
   end
 
@@ -413,7 +439,7 @@ module tmu_complete
       c_wr_bank <= group_bank;
       c_wr_en <= write_even;
       retire <= write_even & group_last & (stage_index[STAGES-1] == INDEX_W'(LANES - 1));
-      set_invalid <= stage_valid[STAGES-1] & invalid_s5;
+      set_invalid <= stage_valid[STAGES-1] & invalid_s6;
     end
   end
 

@@ -17,6 +17,6 @@ package tmu_pkg;
   localparam int SUM_W = GRID_W + SPECIAL_W;
 
   // cycles from a pair at the lane inputs to the loaded result register
-  localparam int LANE_DEPTH = 5;
+  localparam int LANE_DEPTH = 6;
 
 endpackage

@@ -39,6 +39,7 @@ module tmu_tile_write (
   localparam logic [1:0] KIND_C = 2'd2;
 
   logic                 ready_q;
+  logic [1:0]           load_q;
   logic                 head;
   logic                 tail;
   logic [3:0]           word;
@@ -89,6 +90,16 @@ module tmu_tile_write (
   assign occupied_next = (occupied & ~free) | (accept ? (2'b01 << tail) : 2'b00);
   assign busy = |occupied || take;
 
+  // Keep a copy of ready_q and tail decoded per entry, so that tw_valid alone gates the 512-bit
+  // load and the port path carries no other logic into its fan-out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_q <= '0;
+    end else begin
+      load_q <= &occupied_next ? 2'b00 : 2'b01 << (tail ^ accept);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -121,13 +132,16 @@ module tmu_tile_write (
     end
   end
 
-  // Load a beat into the tail entry
+  // Load a beat into the tail entry. The data also takes a beat to buffer 6 or 7 and a beat in the
+  // first cycle of a core reset, which leave the entry free, so its contents do not matter then.
   always_ff @(posedge gclk) begin
     for (int e = 0; e < 2; e++) begin
       if (accept && tail == e[0]) begin
         entry_buf[e] <= tw_buf;
         entry_slot[e] <= tw_slot;
         entry_row[e] <= tw_row;
+      end
+      if (tw_valid && load_q[e]) begin
         entry_data[e] <= tw_data;
       end
     end
