@@ -14,17 +14,17 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power estimates for the drop
+# macro power estimates for the drop, each instance, scaled from 850 MHz to 1.0 GHz
 [power]
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_64x256 = 4.71
+macro_mw.fakeram7_256x32 = 2.36
+macro_mw.fakeregfile_128x64 = 2.36
 
-# clocks by mode
+# clocks by mode; core_clk is the 1.0 GHz speed grade (the 850 MHz grade closed at 1.176 ns)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -39,7 +39,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# port budgets in functional mode
+# port budgets in functional mode, the same external delays as at 850 MHz
 [[timing.port]]
 name = "op_*"
 modes = ["func"]
