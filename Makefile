@@ -17,8 +17,6 @@ EARLY_DEF = $(PLACED_DEF)
 EARLY_OUT = $(BUILD)/$(TOP)/early
 
 # sources and constraints
-# The RTL is that of the base layers of release 1.2. A change that went into
-# the released layout in metal patches a copy of it (ECO below).
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 
@@ -75,10 +73,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@echo "synth: wrote $@"
 
-# RTL of the released layout: a copy of the base RTL with the patch of the change
-# that went in as a metal-only ECO, its design file, and its synthesis, which
-# sign-off compares with the ECO's netlist.
-ECO = eco/status_dropped
+# RTL of a change that goes into the base layers in metal (ECO=eco/NAME): a copy
+# of rtl/ with the change's patch, its design file, and its synthesis, which
+# sign-off compares with the change's netlist. With ECO empty, as it is by
+# default, the released layout is the base itself.
+ECO =
 ECO_NAME = $(if $(ECO),$(notdir $(ECO)),base)
 ECO_RTL_DIR = $(BUILD)/$(TOP)/eco-rtl/$(ECO_NAME)
 ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_RTL_DIR)/%)
@@ -93,6 +92,7 @@ ECO_SYNTHESIZE = $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 eco-rtl: $(ECO_DESIGN)
 
 $(ECO_RTL_DIR)/inputs.sha256: FORCE
+	@test -n "$(ECO)" || { echo "eco-rtl: FAIL, name the change with ECO=eco/NAME"; exit 1; }
 	@$(STAMP) $@ 'eco-rtl $(ECO)' design.json scripts/eco_design.py $(RTL_FILES) $(ECO_PATCH)
 
 $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_RTL_DIR)/inputs.sha256
@@ -140,14 +140,14 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@echo "equiv: PASS, $(EQUIV_NETLIST) equals the RTL" | tee $@
 
 # testbench on the RTL
-bench: $(ECO_DESIGN)
+bench:
 	@echo "bench: signoff checks lock, design and bench into $(BENCH_OUT)"
-	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --only lock,design,bench --out $(BENCH_OUT)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BENCH_OUT)
 
 # constraints and taps of a placed DEF, or of a netlist given as EARLY_DEF
-early: $(EARLY_DEF) $(ECO_DESIGN)
+early: $(EARLY_DEF)
 	@echo "early: signoff checks the constraints on $(EARLY_DEF) into $(EARLY_OUT)"
-	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # scan shift simulation of a stitched netlist, by default the routed one
 SCAN_NETLIST = $(FINAL_DIR)/$(TOP).v
@@ -205,9 +205,9 @@ scan-sim-bad: $(SCAN_NETLIST) $(CELL_MODEL_FILE)
 
 # four-state reset simulation of the RTL
 XSIM_DIR = $(BUILD)/$(TOP)/xsim
-XSIM_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(ECO_RTL_FILES) tests/xsim/xsim_tb.sv
+XSIM_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) tests/xsim/xsim_tb.sv
 
-xsim: $(ECO_DESIGN)
+xsim:
 	@echo "xsim: RTL from unknown state, log in $(XSIM_DIR)/xsim.log"
 	@mkdir -p $(XSIM_DIR)
 	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
@@ -218,7 +218,7 @@ xsim: $(ECO_DESIGN)
 	@echo "xsim: PASS, every control output is known after reset"
 
 # the same without the reset, which must report unknown outputs
-xsim-bad: $(ECO_DESIGN)
+xsim-bad:
 	@echo "xsim-bad: RTL with the reset skipped, log in $(XSIM_DIR)/skip_reset.log"
 	@mkdir -p $(XSIM_DIR)
 	@printf '%s\n' $(XSIM_FILES) > $(XSIM_DIR)/files.f
@@ -234,13 +234,13 @@ xsim-bad: $(ECO_DESIGN)
 # here, on every run of the bench. GATE_RUNS narrows the runs, with commas between plusargs.
 GATE_DIR = $(BUILD)/$(TOP)/gate_check
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(ECO_RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
+GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
 GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_PERIOD_NS = 1.176
 
 .PHONY: gate-check workload
 
-gate-check: $(ECO_DESIGN)
+gate-check:
 	@echo "gate-check: bench runs on the RTL with gate and macro probes, logs in $(GATE_DIR)"
 	@mkdir -p $(GATE_DIR)
 	@printf '%s\n' $(GATE_FILES) > $(GATE_DIR)/files.f
@@ -278,19 +278,21 @@ $(WORKLOAD_VCD): $(WORKLOAD_DIR)/inputs.sha256
 	@rm -f $(WORKLOAD_DIR)/workload.vcd
 
 # continuous integration: function checks, the flow through placement and its checks
+# CI builds no abstract, so the pin check reads the committed one.
 CI_OUT = $(BUILD)/signoff-ci
 
 .PHONY: ci model-test function
 ci: model-test function gate-check place equiv early floorplan-check floorplan-check-bad xsim xsim-bad
+	@$(MAKE) --no-print-directory pin-check pin-check-bad PIN_LEF=views/$(TOP).lef
 	@echo "ci: PASS"
 
 model-test:
 	@echo "model-test: reference model self-test"
 	python3 model/test_model.py
 
-function: $(ECO_DESIGN)
+function:
 	@echo "function: signoff checks lock, design, bench, coverage and mutants into $(CI_OUT)"
-	signoff run signoff/$(TOP).toml -D eco=$(ECO_NAME) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 clean:
 	@echo "clean: removing $(BUILD)/$(TOP), $(BENCH_OUT)"

@@ -209,7 +209,7 @@ FINAL_DIR = $(if $(ECO),$(ECO_METAL_DIR),$(FINISH_DIR))
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
 FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: finish final-picture base-check
+.PHONY: finish final-picture
 
 finish: $(FINISH_DEF)
 
@@ -223,17 +223,6 @@ $(FINISH_DEF) $(FINISH_DIR)/$(TOP).gds $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TO
 	$(STREAM_GDS) $(FINISH_DEF) $(FINISH_DIR)/$(TOP).gds > $(FINISH_DIR)/stream.log 2>&1 \
 	  || { cat $(FINISH_DIR)/stream.log; exit 1; }
 	@tail -1 $(FINISH_DIR)/stream.log
-
-# the base layers equal those of release 1.2, routed DEF byte for byte
-BASE_DEF_SHA256 = df5eb81eabdfb852f07ced6899685d9fd48584bcd504ddaaa285fcd5bb8bec84
-
-base-check: $(FINISH_DEF)
-	@built=$$(sha256sum < $(FINISH_DEF) | cut -d ' ' -f 1); \
-	  if [ "$$built" = "$(BASE_DEF_SHA256)" ]; then \
-	    echo "base-check: PASS, $(FINISH_DEF) is the routed DEF of release 1.2 (sha256 $$built)"; \
-	  else \
-	    echo "base-check: FAIL, $(FINISH_DEF) has sha256 $$built, release 1.2 has $(BASE_DEF_SHA256)"; exit 1; \
-	  fi
 
 final-picture: $(FINAL_DIR)/$(TOP).png
 
@@ -370,6 +359,30 @@ integrator-read-bad: $(VIEW_FILES:%=$(HANDOFF_DIR)/%)
 	  || { echo "integrator-read-bad: FAIL, the read failed for another reason"; exit 1; }
 	@echo "integrator-read-bad: PASS, the read failed the moved pin, as it must"
 
+# signal pins of the abstract against those of release 1.3
+# The target builds nothing, so CI can point PIN_LEF at the committed abstract.
+PIN_LEF = $(HANDOFF_DIR)/$(TOP).lef
+PIN_REFERENCE = tests/cases/pins_release_1.3.tsv
+PIN_BAD_DIR = $(BUILD)/$(TOP)/pin_check
+
+.PHONY: pin-check pin-check-bad
+
+pin-check:
+	@scripts/pin_check.py $(PIN_LEF) $(PIN_REFERENCE)
+
+# the same on a copy with op_valid moved along the west edge, which it must fail
+pin-check-bad:
+	@echo "pin-check-bad: moving op_valid in a copy of $(PIN_LEF)"
+	@mkdir -p $(PIN_BAD_DIR)
+	@cp $(PIN_LEF) $(PIN_BAD_DIR)/moved_pin.lef
+	@tests/faults/move_pin.py $(PIN_BAD_DIR)/moved_pin.lef
+	@if scripts/pin_check.py $(PIN_BAD_DIR)/moved_pin.lef $(PIN_REFERENCE) > $(PIN_BAD_DIR)/moved_pin.log; then \
+	  cat $(PIN_BAD_DIR)/moved_pin.log; echo "pin-check-bad: FAIL, the check passed the moved pin"; exit 1; fi
+	@grep '^pin_check: FAIL' $(PIN_BAD_DIR)/moved_pin.log
+	@grep -q '^pin_check: FAIL op_valid is on M4 at' $(PIN_BAD_DIR)/moved_pin.log \
+	  || { echo "pin-check-bad: FAIL, the check failed for another reason"; exit 1; }
+	@echo "pin-check-bad: PASS, the check failed the moved pin, as it must"
+
 # floorplan and scan targets of the final layout
 .PHONY: final-check
 
@@ -386,8 +399,7 @@ final-check: $(FINAL_DEF)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS =
-SIGNOFF_VARS = -D eco=$(ECO_NAME)
-SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+SIGNOFF_INPUTS = $(SYNTH_NETLIST)
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef)
 LOOP_SPEF = $(firstword $(SIGNOFF_SPEF) $(FINAL_DIR)/$(TOP).spef)
 LOOP_SDC = constraints/func.sdc
@@ -446,10 +458,9 @@ cell-count: $(FINAL_DEF)
 # The hand-off views take the map without the judgement, so that spares that
 # fail it fail make signoff at its spare-map check and do not hold up the
 # sign-off run.
-# The base layers put every register within 22 um of a full cluster. The change
-# of release 1.3 took cluster 09's AOI22 and NOR2s and cluster 22's AOI22 and
-# inverters, which leaves 23 um (22.03 at worst) for the spares left.
-SPARE_REACH_UM = $(if $(ECO),23,22)
+# The base layers put every register within 22 um of a cluster whose spares
+# are all free.
+SPARE_REACH_UM = 22
 
 spare-map: $(FINAL_DEF)
 	@rm -f $(SPARE_MAP)
@@ -471,17 +482,21 @@ $(SPARE_MAP): $(FINAL_DEF) scripts/spare_map.py
 # everything from a clean checkout to GDS, sign-off and the project's own checks
 # Every check runs even after one fails, and the target fails if any failed or
 # could not run. The scan shift and four-state simulations join once their
-# targets exist.
+# targets exist. The recipe calls make through CHECK_MAKE, since make -n runs
+# every line that names the MAKE variable and would start the whole sign-off.
+CHECK_MAKE = $(MAKE)
+
 signoff: $(FINAL_DEF) $(FINAL_DIR)/$(TOP).png handoff-views $(SIGNOFF_INPUTS)
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	for check in base-check loop-report clock-report vt-mix cell-count spare-map final-check handoff exceptions-report integrator-read; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in loop-report clock-report vt-mix cell-count spare-map final-check handoff pin-check pin-check-bad \
+	  exceptions-report integrator-read; do \
+	  $(CHECK_MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in scan-sim xsim gate-check; do \
-	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  if $(CHECK_MAKE) -n $$check > /dev/null 2>&1; then \
+	    $(CHECK_MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  else \
 	    echo "signoff: there is no $$check target yet, so it did not run"; failed="$$failed $$check"; \
 	  fi; \
@@ -595,6 +610,7 @@ eco-metal: $(ECO_METAL_DIR)/$(TOP).gds
 SCAN_HOLD_MARGIN_PS =
 
 $(ECO_METAL_DIR)/inputs.sha256: $(FINISH_DEF) FORCE
+	@test -n "$(ECO)" || { echo "eco-metal: FAIL, name the change with ECO=eco/NAME"; exit 1; }
 	@$(STAMP) $@ '$(PNR) $(STREAM_GDS) $(SCAN_HOLD_MARGIN_PS)' flow/eco_metal.tcl tests/scan/scan_chains.py \
 	  flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
 	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF)
@@ -614,8 +630,14 @@ $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).
 	  || { cat $(ECO_METAL_DIR)/stream.log; exit 1; }
 	@tail -1 $(ECO_METAL_DIR)/stream.log
 
-# sign-off of the ECO layout against the base, with the same limits
+# sign-off of the change's layout against the base, with the same limits
+# Only the checks that a change in metal can break run: the frozen base, the
+# netlist against the change's synthesis, timing and routing.
 SIGNOFF_JOBS = $(THREADS)
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_CHECKS = frozen,equiv,timing,routing
 
-eco-signoff: eco-metal $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+eco-signoff: eco-metal $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+	@echo "eco-signoff: signoff checks $(ECO_SIGNOFF_CHECKS) of $(ECO) into $(ECO_SIGNOFF_OUT)"
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -j $(SIGNOFF_JOBS) --only $(ECO_SIGNOFF_CHECKS) \
+	  $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)

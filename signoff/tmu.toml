@@ -1,85 +1,69 @@
 # Entiat-TMU sign-off of the released layout
-#
-# The released layout is the base layers of release 1.2 with a change in metal
-# only. make eco-rtl and make eco-synth patch and synthesize a copy of the base
-# RTL for the change, and make eco-metal connects the change's spares. -D eco=NAME
-# signs off another change on the same base.
-include = ["signoff/tmu.limits.toml", "signoff/tmu.common.toml"]
-design = "build/tmu/eco-rtl/$eco/design.json"
 
-[vars]
-eco = "status_dropped"
+include = ["signoff/tmu.limits.toml", "signoff/tmu.common.toml"]
+design = "design.json"
 
 [files]
-synth = "build/tmu/eco-rtl/$eco/synth/tmu.v"
-def = "build/tmu/eco-metal/$eco/tmu.def"
-gds = "build/tmu/eco-metal/$eco/tmu.gds"
-
-# A metal-only change keeps every cell of the base in its place, fill
-# included, and the pins, their order, the outline and the clock tree. Only
-# the wires of the nets that the change reconnects, and of their neighbours
-# that the router moves, may differ.
-[frozen]
-start = "build/tmu/final/tmu.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only ECO connects spare cells of the base layers and reroutes only metal and vias"
+synth = "build/tmu/synth/tmu.v"
+def = "build/tmu/final/tmu.def"
+gds = "build/tmu/final/tmu.gds"
 
 # faults of the project's own checks, each planted in a copy of the project and its build
 [[fault]]
 name = "lane3_loop_multicycle"
 patch = "tests/faults/lane3_loop_multicycle.patch"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def loop-report LOOP_SPEF=build/tmu/eco-metal/status_dropped/tmu.spef"
+command = "make -o build/tmu/final/tmu.def loop-report LOOP_SPEF=build/tmu/final/tmu.spef"
 says = "loop_report: FAIL lane 3: the loop is under an exception"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def", "build/tmu/eco-metal/status_dropped/tmu.odb", "build/tmu/eco-metal/status_dropped/tmu.spef"]
+needs = ["build/tmu/final/tmu.def", "build/tmu/final/tmu.odb", "build/tmu/final/tmu.spef"]
 
 [[fault]]
 name = "heavy_clock_leaf"
-build = "tests/faults/heavy_clock_leaf.py build/tmu/eco-metal/status_dropped/tmu.spef"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def clock-report"
+build = "tests/faults/heavy_clock_leaf.py build/tmu/final/tmu.spef"
+command = "make -o build/tmu/final/tmu.def clock-report"
 says = "clock_report: core_clk skew at slow"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def", "build/tmu/eco-metal/status_dropped/tmu.odb", "build/tmu/eco-metal/status_dropped/tmu.spef"]
+needs = ["build/tmu/final/tmu.def", "build/tmu/final/tmu.odb", "build/tmu/final/tmu.spef"]
 
 [[fault]]
 name = "slvt_lanes"
-build = "tests/faults/damage_def.py slvt-lanes build/tmu/eco-metal/status_dropped/tmu.def"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def vt-mix"
+build = "tests/faults/damage_def.py slvt-lanes build/tmu/final/tmu.def"
+command = "make -o build/tmu/final/tmu.def vt-mix"
 says = "vt_mix: FAIL, SLVT share"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
+needs = ["build/tmu/final/tmu.def"]
 
 [[fault]]
 name = "unplaced_cell"
-build = "tests/faults/damage_def.py unplace build/tmu/eco-metal/status_dropped/tmu.def"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def cell-count"
+build = "tests/faults/damage_def.py unplace build/tmu/final/tmu.def"
+command = "make -o build/tmu/final/tmu.def cell-count"
 says = "is not placed"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
+needs = ["build/tmu/final/tmu.def"]
 
 [[fault]]
 name = "turned_macro"
-build = "tests/faults/damage_def.py turn-macro build/tmu/eco-metal/status_dropped/tmu.def"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def final-check"
+build = "tests/faults/damage_def.py turn-macro build/tmu/final/tmu.def"
+command = "make -o build/tmu/final/tmu.def final-check"
 says = "check: FAIL macros/fakeram7_256x32"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
+needs = ["build/tmu/final/tmu.def"]
 
 [[fault]]
 name = "scan_enable_tied"
-build = "tests/scan/scan_chains.py break build/tmu/eco-metal/status_dropped/tmu.v build/tmu/eco-metal/status_dropped/tmu.v --fault scan-enable --chain 9"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.v scan-sim"
+build = "tests/scan/scan_chains.py break build/tmu/final/tmu.v build/tmu/final/tmu.v --fault scan-enable --chain 9"
+command = "make -o build/tmu/final/tmu.v scan-sim"
 says = "scan: chain 9 FAIL"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.v"]
+needs = ["build/tmu/final/tmu.v"]
 
 [[fault]]
 name = "dropped_spare_clusters"
-build = "tests/faults/damage_def.py drop-cluster build/tmu/eco-metal/status_dropped/tmu.def"
-command = "make -o build/tmu/eco-metal/status_dropped/tmu.def spare-map"
-says = "registers lie farther than 23 um from a cluster with a free cell of every gate kind"
-needs = ["build/tmu/eco-metal/status_dropped/tmu.def"]
+build = "tests/faults/damage_def.py drop-cluster build/tmu/final/tmu.def"
+command = "make -o build/tmu/final/tmu.def spare-map"
+says = "registers lie farther than 22 um from a cluster with a free cell of every gate kind"
+needs = ["build/tmu/final/tmu.def"]
 
 [[fault]]
-name = "base_layers_changed"
-build = "tests/faults/damage_def.py unplace build/tmu/final/tmu.def"
-command = "make -o build/tmu/final/tmu.def base-check"
-says = "base-check: FAIL"
-needs = ["build/tmu/final/tmu.def"]
+name = "moved_pin"
+build = "tests/faults/move_pin.py build/tmu/handoff/tmu.lef"
+command = "make -o build/tmu/handoff/tmu.lef pin-check"
+says = "pin_check: FAIL op_valid is on M4 at"
+needs = ["build/tmu/handoff/tmu.lef"]
 
 [[fault]]
 name = "ring_count_reset"
@@ -133,7 +117,7 @@ patch = "tests/faults/b0_read_idle.patch"
 command = "make gate-check GATE_RUNS=+test=vectors"
 says = "with no A macro read (M1)"
 
-# mutants of STATUS.dropped in the patched RTL, caught by the sign-off bench
+# mutants of STATUS.dropped, caught by the sign-off bench
 [[fault]]
 name = "dropped_set_ignored"
 patch = "tests/faults/dropped_set_ignored.patch"
