@@ -93,54 +93,7 @@ module tmu_lane
   assign special_pair[2] = |(product_inf & negative);
   assign special_pair[3] = |product_invalid;
 
-  // Shift the majority of three rows up one place, as the carry row of a 3:2 compressor
-  function automatic logic [21:0] carry_row(logic [21:0] a, logic [21:0] b, logic [21:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  // Form each product's partial products and reduce them to two rows (L1), a sum row and a
-  // carry row whose sum is the product. Sum bit 21 and carry bits 5:0 are zero for every pair of
-  // significands, so they have no register.
-  logic [21:0] partial [2][11];
-  logic [21:0] product_sum [2];
-  logic [21:0] product_carry [2];
-
-  for (genvar j = 0; j < 2; j++) begin : g_rows
-    logic [10:0] multiplicand;
-    logic [10:0] multiplier;
-    logic [21:0] level_sum [8];
-    logic [21:0] level_carry [8];
-
-    assign multiplicand = {1'b1, operand[2*j][9:0]};
-    assign multiplier = {1'b1, operand[2*j+1][9:0]};
-
-    for (genvar r = 0; r < 11; r++) begin : g_partial
-      assign partial[j][r] = (22'(multiplicand) << r) & {22{multiplier[r]}};
-    end
-
-    // Reduce eleven rows to two in five levels of 3:2 compressors
-    assign level_sum[0] = partial[j][0] ^ partial[j][1] ^ partial[j][2];
-    assign level_carry[0] = carry_row(partial[j][0], partial[j][1], partial[j][2]);
-    assign level_sum[1] = partial[j][3] ^ partial[j][4] ^ partial[j][5];
-    assign level_carry[1] = carry_row(partial[j][3], partial[j][4], partial[j][5]);
-    assign level_sum[2] = partial[j][6] ^ partial[j][7] ^ partial[j][8];
-    assign level_carry[2] = carry_row(partial[j][6], partial[j][7], partial[j][8]);
-    assign level_sum[3] = level_sum[0] ^ level_carry[0] ^ level_sum[1];
-    assign level_carry[3] = carry_row(level_sum[0], level_carry[0], level_sum[1]);
-    assign level_sum[4] = level_carry[1] ^ level_sum[2] ^ level_carry[2];
-    assign level_carry[4] = carry_row(level_carry[1], level_sum[2], level_carry[2]);
-    assign level_sum[5] = level_sum[3] ^ level_carry[3] ^ level_sum[4];
-    assign level_carry[5] = carry_row(level_sum[3], level_carry[3], level_sum[4]);
-    assign level_sum[6] = level_carry[4] ^ partial[j][9] ^ partial[j][10];
-    assign level_carry[6] = carry_row(level_carry[4], partial[j][9], partial[j][10]);
-    assign level_sum[7] = level_sum[5] ^ level_carry[5] ^ level_sum[6];
-    assign level_carry[7] = carry_row(level_sum[5], level_carry[5], level_sum[6]);
-    assign product_sum[j] = level_sum[7] ^ level_carry[7] ^ level_carry[6];
-    assign product_carry[j] = carry_row(level_sum[7], level_carry[7], level_carry[6]);
-  end
-
-  logic [20:0]          sum_l1 [2];
-  logic [21:6]          carry_l1 [2];
+  logic [9:0]           fraction_l1 [4];
   logic [1:0]           live_l1;
   logic [5:0]           shift_l1 [2];
   logic [1:0]           negative_l1;
@@ -149,9 +102,8 @@ module tmu_lane
   logic                 last_l1;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      sum_l1[j] <= product_sum[j][20:0];
-      carry_l1[j] <= product_carry[j][21:6];
+    for (int i = 0; i < 4; i++) begin
+      fraction_l1[i] <= operand[i][9:0];
     end
     live_l1 <= product_live;
     shift_l1 <= shift;
@@ -169,7 +121,7 @@ module tmu_lane
     end
   end
 
-  // Add the two rows of each product (L2), zero where an operand is not normal
+  // Multiply exactly (L2), zero where an operand is not normal
   logic [21:0]          product [2];
   logic [21:0]          product_l2 [2];
   logic [5:0]           shift_l2 [2];
@@ -179,7 +131,7 @@ module tmu_lane
   logic                 last_l2;
 
   for (genvar j = 0; j < 2; j++) begin : g_multiply
-    assign product[j] = (22'(sum_l1[j]) + {carry_l1[j], 6'd0}) & {22{live_l1[j]}};
+    assign product[j] = ({1'b1, fraction_l1[2*j]} * {1'b1, fraction_l1[2*j+1]}) & {22{live_l1[j]}};
   end
 
   always_ff @(posedge clk) begin

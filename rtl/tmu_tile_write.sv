@@ -39,7 +39,6 @@ module tmu_tile_write (
   localparam logic [1:0] KIND_C = 2'd2;
 
   logic                 ready_q;
-  logic [1:0]           load_q;
   logic                 head;
   logic                 tail;
   logic [3:0]           word;
@@ -90,16 +89,6 @@ module tmu_tile_write (
   assign occupied_next = (occupied & ~free) | (accept ? (2'b01 << tail) : 2'b00);
   assign busy = |occupied || take;
 
-  // Keep a copy of ready_q and tail decoded per entry, so that tw_valid alone gates the 512-bit
-  // load and the port path carries no other logic into its fan-out
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_q <= '0;
-    end else begin
-      load_q <= &occupied_next ? 2'b00 : 2'b01 << (tail ^ accept);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -132,8 +121,10 @@ module tmu_tile_write (
     end
   end
 
-  // Load a beat into the tail entry. The data also takes a beat to buffer 6 or 7 and a beat in the
-  // first cycle of a core reset, which leave the entry free, so its contents do not matter then.
+  // Load a beat into the tail entry. The data load leaves out the reset and the buffer number, so
+  // that tw_valid meets only registered terms before its 512-bit fan-out. A beat to buffer 6 or 7,
+  // or one offered in the first cycle of a core reset, leaves the entry free, so its data does not
+  // matter.
   always_ff @(posedge gclk) begin
     for (int e = 0; e < 2; e++) begin
       if (accept && tail == e[0]) begin
@@ -141,7 +132,7 @@ module tmu_tile_write (
         entry_slot[e] <= tw_slot;
         entry_row[e] <= tw_row;
       end
-      if (tw_valid && load_q[e]) begin
+      if (tw_valid && ready_q && tail == e[0]) begin
         entry_data[e] <= tw_data;
       end
     end
