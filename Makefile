@@ -236,7 +236,7 @@ GATE_DIR = $(BUILD)/$(TOP)/gate_check
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 GATE_FILES = tests/scan/clock_gate_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/tmu_tb_probes.sv
 GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-GATE_PERIOD_NS = 1.176
+GATE_PERIOD_NS = 1.0
 
 .PHONY: gate-check workload
 
