@@ -55,6 +55,7 @@ global_route -end_incremental
 # route the changes and fill every row again
 detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+require_clean_route $out/eco_drc.rpt eco
 set antenna_faults [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna faults: $antenna_faults"
 filler_placement $filler_cells

@@ -402,3 +402,14 @@ proc read_extraction {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# fail a stage whose detailed routing leaves any marker, supply metal included
+proc require_clean_route {report stage} {
+  set stream [open $report]
+  set markers [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  if {$markers > 0} {
+    error "$stage: the router leaves $markers markers ([file tail $report])"
+  }
+  puts "$stage: the router leaves 0 markers"
+}

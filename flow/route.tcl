@@ -15,6 +15,7 @@ file mkdir $out
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+require_clean_route $out/route_drc.rpt route
 
 # check antennas
 # The kit states no antenna rules, so this finds nothing unless that changes.
