@@ -4,7 +4,9 @@ Entiat-TMU design review
 The plan was reviewed against the requirements before design work began, and again after the first
 full pass, which added DR12 and DR13. The table gives each fault that a review showed with a
 concrete case, and the fix made in the plan. DR14 to DR19 are the ways in which STATUS.dropped, added
-in metal for release 1.3, can go wrong.
+in metal for release 1.3, can go wrong. Their fixes and status are those of release 1.3. The 1.0 GHz
+speed grade of release 2.0 has its own rows, SG1 to SG16, in the section that follows, and SG16
+replaces the fix of DR19 for the new base layers.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,188 @@ in metal for release 1.3, can go wrong.
        synthesized patched RTL
      - closed: make gate-check holds G1 to G3 in every run, and equiv proves the clock and edge of
        all 7,767 registers against the synthesized patched RTL (run release-1.3)
+
+The 1.0 GHz speed grade
+-----------------------
+
+Release 2.0 clocks core_clk at 1.0 ns instead of 1.176 ns, on new base layers, with the outline,
+pins, port delays and modes of release 1.3. The grade was reviewed before its RTL changed. SG1 to SG5
+are the findings of that review, and SG6 to SG16 the ways in which the grade's own changes can go
+wrong. Severity names the kind of fault in brackets: a budget of the plan, or a limit that the
+locked bench or sign-off imposes. A status that names grade-trial or grade-candidate gives a figure
+of a trial layout, which the release run release-2.0 replaces. ``make gate-check`` was run on the
+RTL of commit 9bf1838 at 1.0 ns, and every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - SG1
+     - Release 1.3 draws 18.64 mW of logic power at the workload, which is 21.9 mW at 1.0 GHz. A goal
+       of 22.3 mW leaves 0.38 mW, and a register's clock pin costs about 1.1 µW at 1.0 GHz, so about
+       350 added registers use it up before any logic is counted.
+     - high (budget)
+     - The goal is 23.0 mW, which allows about 5% more energy per instruction than release 1.3
+       (11.8 nJ against 11.2 nJ). Each change records its flops and its power.
+     - sign-off's power at the workload, with the bench at +period_ns=1.0, and the release record
+     - fix made: the carry-save multiply reached 23.10 mW and was not kept (run grade-carry-save).
+       The figure of the kept design comes from release-2.0
+   * - SG2
+     - Release 1.3 placed at 58.2% against the floorplan check's 59%, and its lane fences held up to
+       70.1% of their own cells against 71%. That leaves room for about 400 scan flops, and a
+       grade that adds stages can run out of it with no bound that says why.
+     - high (budget)
+     - A trial placement of the 1.3 function at 1.0 GHz sets the bounds, each with its reason, and
+       every change carries its flop and area cost (Entiat-TMU plan, section Floorplan).
+     - the trial placement and congestion map in runs/, and the floorplan check
+     - open: grade-trial set the bounds of 60% with spares, 71% in each lane fence and 62% routed,
+       and grade-candidate placed at 58.87% with spares, fences at 69.5 to 69.8%. The floorplan
+       check still judges placement against 59%
+   * - SG3
+     - The locked bench counts exactly 512 feeder gate edges for each instruction (G2) and expects
+       every core port to accept three cycles after the reset is released. A second stage behind
+       the feeder's gate, or a port register in series, fails every run.
+     - high (limit)
+     - A broadcast stage belongs at the lane inputs behind the lane gates, and a port path gets
+       duplicated registers rather than another cycle.
+     - make gate-check and test=reset_edges, on the RTL and the gate netlists
+     - closed on the RTL: the grade adds no stage behind the feeder's gate and no port register,
+       and make gate-check passes every run. The gate netlists come with release-2.0
+   * - SG4
+     - RTL work that stops when placed slack is within 5% of the period allows −50 ps. The clock
+       tree then adds about 21 ps of skew, and layouts of one netlist scatter by 22 ps, so such a
+       netlist can miss the clock after routing.
+     - medium (budget)
+     - RTL work goes on until placed slack at SS is +30 ps or better.
+     - the placed timing report at SS with scan flops, clock gates, OCV and uncertainty
+     - open: the multiply (fraction_l1 to product_l2) stays at +20.9 ps placed before repair
+       (grade-trial), since its fix broke the power goal (SG1). Placement now repairs setup with a
+       40 ps margin, and grade-candidate has +53.0 ps at SS
+   * - SG5
+     - The accumulate loop, unchanged, falls from +271 ps to about +95 ps. The static drop, scaled
+       by the clock, reaches about 3.0% at the power goal.
+     - medium (budget)
+     - The loop keeps +50 ps or more at SS with OCV, with no exception. The supply grid is planned
+       again from the worst point of release 1.3, at the VDD terminal of C0.
+     - the loop report at SS with OCV, and sign-off's drop per rail
+     - open: the 1.3 grid at 1.0 GHz reached 2.965% (run grade-carry-save), and the narrow macros
+       have straps of their own (SG13). The loop and drop figures come from release-2.0
+   * - SG6
+     - The tile write port has 375 ps inside the block, 176 ps less than at 1.176 ns. tw_valid
+       passed the accept logic, the buffer number and the core reset before it enabled the
+       1,024 data-load bits of the two staging entries (+64.4 ps placed, +29.4 ps after the tree
+       and repair, grade-trial). cr_ready with 495 ps could meet the same fan-out if the 512-bit
+       read-out register were loaded from it.
+     - high (limit)
+     - Each entry's data load reads tw_valid, ready_q and tail alone. A beat to buffer 6 or 7, or
+       one offered in the first cycle of a core reset, leaves its entry free, so the data loaded
+       then is never written. cr_ready reaches only the C read unit's control flops, and cr_data
+       loads on a registered enable.
+     - sign-off's setup at SS on the tw\_ and cr\_ port groups, the integrator read, test=ordering
+       (buffers 6 and 7), test=core_reset, test=reset_edges
+     - fix made: the bench passes on the RTL (make gate-check), grade-candidate has +53.0 ps at SS.
+       The port groups' figures come from release-2.0
+   * - SG7
+     - A clock gate's enable is checked against the gate's own clock pin, which the tree reaches
+       earlier than the registers behind it, so an enable path has less than a period. At 1.0 ns
+       the tile write gate's enable carries tw_valid from its port, and the ring registers' enable
+       now carries the drop from the sequencer.
+     - medium (limit)
+     - Enables are formed from registered terms where the protocol allows, and the enable setup of
+       every gate cell is timed at SS like any data path.
+     - sign-off's clock-gating setup at SS
+     - open: sign-off's slack check passes on grade-candidate. The gating slack of the release comes
+       from release-2.0
+   * - SG8
+     - Placement now repairs setup with a 40 ps margin after the repair of slew and load. The cells
+       that it sizes up shorten short paths too, so hold at FF can fall where it was met before.
+     - medium (limit)
+     - The port buffers are held through that repair, and the hold repair after the tree runs at
+       FF on the final cells.
+     - hold at FF in sign-off
+     - open: +10.6 ps at FF on grade-candidate, to be confirmed by release-2.0
+   * - SG9
+     - The completion unit has seven stages, one more than in 1.3, so its gate stays open a cycle
+       longer after the last element, which could break G3. A stage that read or wrote C again would
+       break M2 and M4.
+     - medium (limit)
+     - The new stage registers the placed C between its shift and the 137-bit add. The unit's busy
+       term covers every stage, which G3's 4,096 idle cycles absorb. Each C word is still read once
+       as its odd column is taken and written once both elements are rounded, 128 writes for each
+       instruction.
+     - make gate-check (G3, M2 and M4 in every run), test=workload, test=accumulate
+     - closed on the RTL: make gate-check passes every run, and test=workload reports a retire
+       interval of 512 cycles
+   * - SG10
+     - The lane result register loads from the accumulator in the cycle after the last pair, so a
+       lane finishes a cycle later. If the sequencer announced each group at the old time, the
+       completion unit would take the results of the element before, and if the lane gates closed
+       at the old time, the last sum would never reach the result register.
+     - high (limit)
+     - LANE_DEPTH is 6, the sequencer announces each group LANE_DEPTH + 2 cycles after its last read
+       and holds the lane gates for LANE_DEPTH cycles after the last pair. The feeder's edges, which
+       G2 counts, do not change, and the eight lane gates still pass the same edges (G1).
+     - make gate-check (G1, G2), every result of test=workload, test=random and test=vectors
+     - closed on the RTL: make gate-check passes every run, with every C row checked
+   * - SG11
+     - A change to a port path that added a register, or a cycle in the tile write accept logic,
+       would make a port accept one cycle late after reset and fail test=reset_edges on every port.
+     - high (limit)
+     - The tile write change moves terms out of the data load and adds no register, and no other
+       port path changes.
+     - test=reset_edges on the RTL and the gate netlists
+     - closed on the RTL (make gate-check). The gate netlists come with release-2.0
+   * - SG12
+     - The crossing buses and core_rst_n were bounded by 1,176 ps. At 1.0 ns that is more than one
+       destination period, so a held bus could still settle after the request has passed the
+       synchronizer into a core cycle shorter than the bound assumed.
+     - medium (limit)
+     - One setting bounds every crossing and core_rst_n by one functional core_clk period, 1,000 ps.
+       ring_rst_n keeps 5,000 ps.
+     - sign-off's constrained and crossings checks, and the exceptions report
+     - open: the constraints carry 1,000 ps. The checks come with release-2.0
+   * - SG13
+     - The drop grows with the clock. In release 1.3 the worst point (VDD 2.51%) lay at the VDD
+       terminal of C0, whose whole current went through one 0.12 µm M5 strap and its vias, and the
+       1.3 grid at 1.0 GHz reached 2.965% (run grade-carry-save) against the limit of 3%.
+     - high (limit)
+     - The A and C macros get M5 straps of their own, 0.12 µm wide at a 1.08 µm pitch for the pair of
+       rails, joined to their M4 pins and to the M6 straps, 7 to 8 a rail over each macro. Each
+       orientation has its own pattern, which keeps the straps off the pin edge.
+     - sign-off ir, per rail
+     - open: sign-off's grid check passes on grade-candidate. The drop comes from release-2.0
+   * - SG14
+     - The locked bench runs at 1.176 ns unless it is told the period. A sign-off or gate check run
+       at that period would check the old clock's phases against the ring, and a workload dump at it
+       would price the power of 850 MHz.
+     - medium (limit)
+     - Sign-off adds +period_ns=1.0, the first clock of design.json, to every run, and make
+       gate-check and the workload dump use 1.0 ns too.
+     - the first line of every bench log, which prints the period
+     - closed for make gate-check, whose logs print core_clk 1.000 ns. Sign-off's own runs come with
+       release-2.0
+   * - SG15
+     - The lane band's M8 and M9 straps were 1.6 µm wide in releases 1.0 to 1.2 and left 0.4 µm
+       between VDD and VSS, where the kit asks 1.0 µm (M8.S.8, M9.S.8). Sign-off did not judge the
+       68 router markers that this made.
+     - medium (limit)
+     - The lane straps are 1.0 µm wide at a 4 µm pitch from the first grid, and the routing and ECO
+       stages fail on any marker that the detailed router leaves.
+     - the routing stage and the ECO stage
+     - closed: grade-candidate routes with 0 router markers
+   * - SG16
+     - STATUS.dropped now sits on the ring registers' gated clock. A drop in a cycle in which the
+       gate is closed would be lost, and a gate that opened for every drop burst could break G3.
+     - medium (limit)
+     - The drop joins the gate's enable (busy), as the invalid and overflow events and the retire
+       do. A drop happens only after an op was accepted, so G3's idle rule is unchanged.
+     - test=ring_events+dropped with gating on, make gate-check (G3 and the dropped probe), the
+       faults of STATUS.dropped
+     - closed on the RTL: make gate-check passes, and its probe counts 43 drops in the dropped
+       test, with one read and one clearing write in a drop cycle in the sweep
