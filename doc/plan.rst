@@ -3,7 +3,9 @@ Entiat-TMU plan
 
 Entiat-TMU is the complex FP16 tile multiply unit of one server-CPU core for virtualized radio
 access. The die carries 32 copies, one for each core, so the block is hardened once in ASAP7 and its
-area counts 32 times. It runs at 850 MHz (1.176 ns) at the SS corner.
+area counts 32 times. Release 2.0, which this plan describes, runs at 1.0 GHz (1.0 ns) at the SS
+corner. Release 1.3, built from commit bf78e30, is the 850 MHz part (1.176 ns) with the same
+outline, pins and modes.
 
 Design
 ------
@@ -47,28 +49,44 @@ Stage     Work                                          Registered at the end
 F0        sequencer step (i, h, k), addresses, enables  in the A and B macros
 F1        macro read, 218 ps after the clock (typical)  A pair and B word, at the macro pins
 F2        B bank select, A broadcast along the trunk    lane inputs (A pair, B pair, token)
-L1        decode, 11 × 11 partial products to two rows  carry-save products, exponent sums, specials
-L2        carry-propagate add, shift counts, signs      two 22-bit products, shift counts, signs
+L1        operand order, decode, shift counts, signs    four 10-bit fractions, shift counts, signs,
+                                                        special bits
+L2        exact 11 × 11 multiply of each product        two 22-bit products, shift counts, signs
 L3        placement shift, inversion if negative        two placed 86-bit products
 L4        acc = (first ? 0 : acc) + p0 + p1             accumulator and special bits
-L5        load on the last pair of an element           result register
+L5        load from the accumulator in the cycle after  result register
+          the last pair of an element
 Gather    one hop toward the completion unit            next result register of the chain
-K stages  unpack C, add, normalize, round, pack         C word, written with both elements
+K1 to K7  split the sum, wait for C, unpack C,          C word, written with both elements
+          place C, add, normalize, round and pack
 ========  ============================================  ============================================
 
 For the real op p0 is Are·Bre and p1 is −(Aim·Bim). For the imaginary op p0 is Are·Bim and p1 is
 Aim·Bre, so the lane swaps the B halves at L1. L3 inverts a negative product, and L4 injects the two
 carries that complete the negations at bit 0, one in the empty carry position of the 3:2 compressor
 and one as the carry-in of the adder. L4 is the accumulate loop and holds only the clear select, the
-3:2 compression of the accumulator and both products, and the 86-bit carry-propagate add. Stages
-before L4 may be split when trial placement asks for it, because they only add latency.
+3:2 compression of the accumulator and both products, and the 86-bit carry-propagate add. L5 loads
+from the accumulator register rather than from the adder, so the loop's carry chain does not reach
+the result register, and a lane holds each sum LANE_DEPTH (6) cycles after its last pair reaches the
+lane's inputs. Stages before L4 may be split when trial placement asks for it, because they only add
+latency.
+
+The multiply forms the exact product in L2 alone. Reducing the partial products to a sum row and a
+carry row at L1 and adding them at L2 lifted the multiply path from +20.9 ps to +60 ps placed, but
+cost 34 flops a lane and 263 µm² of cells, put the lane fences at 74.9% of their own cells and
+logic power at 23.10 mW, over the goal of section Power (run grade-carry-save), so it was not kept.
 
 The result registers form a chain that visits every lane once in floorplan order and ends at the
 completion unit, so each hop joins two neighbouring lanes. At 8 lanes the completion unit takes one
 sum a cycle for 8 cycles and idles for 8. It reads each C word so that the word is registered at the
 macro pins when the first of its two elements arrives, and writes it once both are rounded. The
-number of completion stages only sets latency, and the RTL has six. An instruction retires when its
-last C word is written.
+number of completion stages only sets latency, and the RTL has seven: K4 registers C placed on the
+137-bit window with the sum's magnitude and the signs, K5 adds, K6 normalizes and K7 rounds. The
+shift of C and the 137-bit add do not fit one cycle at 1.0 ns, and the unit has 16 cycles for every
+8 elements, so the stage costs no throughput. The sequencer announces each column group to the
+completion unit LANE_DEPTH + 2 cycles after its last read. An instruction retires when its last C
+word is written, two cycles later than in release 1.3 (one in the lanes, one in the completion
+unit), and the retire interval stays 512 cycles.
 
 Arithmetic
 ----------
@@ -226,32 +244,84 @@ macros early enough that no hold buffers are needed is the alternative, checked 
 are pipelined because only the compute reads are timing critical, and the B write bus crosses the
 lanes on M5 to M7. Signals use M2 to M7, and M8 and M9 carry power only.
 
+The completion unit has a fence of its own below the B macros, beside the last lane, sized from
+synthesis at 70% like the lane fences.
+
+The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the outline (die 113.40 × 169.02 µm, core 111.24 × 166.86 µm), the macros and
+their places, the pins, the 12 µm port band and the rules that size the lane and completion fences.
+What moved is the room that the grade's changes may take. A trial placement of the 1.3 function at
+1.0 ns (run grade-trial) set these bounds, and the grade's candidate layout (run grade-candidate)
+holds them:
+
+=====================================  =======  ======================  ======================
+Figure                                 Bound    grade-trial             grade-candidate
+=====================================  =======  ======================  ======================
+placement                              none     57.90%                  58.46%
+placement with the spares              ≤ 60%    58.31%                  58.87%
+after the clock tree                   none     58.74%                  59.34%
+at global route                        ≤ 62%    59.14%                  59.63%
+each lane fence, own cells             ≤ 71%    69.8 to 70.1%           69.5 to 69.8%
+completion fence, own cells            none     70.3%                   70.3%, on 1,004.6 µm²
+=====================================  =======  ======================  ======================
+
+The bounds rest on the trial's congestion. Its global route left no overflow after its extra rounds,
+and only 0.7% of the die lay above 100% of what detailed routing can fill, tightest at 117% from
+(76.4, 82.1) to (78.7, 84.4) µm, in front of the B macros' read windows. No gcell in the lane fences
+was congested, and the layers were used at 9.9% (M2), 19.1% (M3), 20.1% (M4), 13.7% (M5), 15.5%
+(M6) and 14.7% (M7). The lanes therefore route at 70% of their own cells with room to spare, and
+71% keeps the point that repair adds to the sizing. The one tight area lies at the B windows, which
+the grade's changes do not touch, so placement with the spares may reach 60%, about 310 µm² above
+the trial, and the routed layout 62%, the top of the range that this section expects. Every change
+of the grade records its flops and its area against these bounds. The completion fence grew with
+the unit's new stage and now covers one site of the spare grid, which leaves 54 clusters. Note that
+the floorplan check still judges placement with the spares against 59%, a point tighter than the
+bound.
+
 Clocking
 --------
 
 ==========  =============  ==============  ===============================
 Clock       Period, func   Period, shift   Logic
 ==========  =============  ==============  ===============================
-core_clk    1.176 ns       10 ns           everything but the ring node
+core_clk    1.0 ns         10 ns           everything but the ring node
 ring_clk    5.0 ns         10 ns           ring node
 ==========  =============  ==============  ===============================
 
 The clocks are asynchronous. Uncertainty is 35 ps for setup and 8 ps for hold, with 5% OCV on cells
-and nets. Setup is met at SS (0.63 V, 100 °C), and hold at SS and FF. The design is flat, with tmu
-as its only level, so the timing of tmu is the flat timing and no level budgets are needed. Hold at
-the macro pins takes the buffers planned under Floorplan.
+and nets. Setup is met at SS (0.63 V, 100 °C), and hold at SS, TT and FF. The design is flat, with
+tmu as its only level, so the timing of tmu is the flat timing and no level budgets are needed.
+Hold at the macro pins takes the buffers planned under Floorplan.
+
+The clock tree is built with a skew bound of 25 ps, 2.5% of the period. Sign-off's clock check holds
+the port registers within 5% of the period or 30 ps of their mean arrival on ASAP7. RTL work goes on
+until the placed slack at SS, with scan flops, clock gates, OCV and uncertainty, is +30 ps or
+better, because the tree adds about 21 ps of skew and layouts of one netlist scatter by about 22 ps.
+Placement repairs setup with a 40 ps margin after it repairs slew and load, since synthesis builds
+some adders as ripple chains that its own estimate passes and placement does not. The one path below
++30 ps before that repair is the multiply (fraction_l1 to product_l2, +20.9 ps placed in
+grade-trial), whose fix did not fit the power goal (section Pipeline).
 
 Every port is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF. Every data port is registered in the
-port band, so a port path is one flop, a buffer and a short wire. tw_valid and cr_ready each drive
-the load enables of a 512-bit staging register spread over about 78 µm of the band, so their buffer
-trees are planned rather than left to repair.
+port band, so a port path is one flop, a buffer and a short wire. The external delays are those of
+release 1.3, so each port path has 176 ps less inside the block than at 1.176 ns. tw_valid drives
+the data-load enables of the two 512-bit staging entries, 1,024 flops over about 78 µm of the band,
+so its buffer tree is planned rather than left to repair. Each entry's data load reads only
+tw_valid, the registered ready and the tail pointer. A beat to buffer 6 or 7, or one offered in the
+first cycle of a core reset, leaves its entry free, so the data loaded then is never written. In
+grade-trial this path had +64.4 ps placed and +29.4 ps after the tree and repair, before the buffer
+number, the core reset and the accept logic left it. cr_ready reaches only the control flops of the
+C read unit, and the 512-bit read-out register loads on a registered enable, so cr_ready has no
+wide fan-out.
 
 =====================  ==============  ====================
 Ports                  External delay  Left inside
 =====================  ==============  ====================
-op\_                   530 ps          611 ps
-tw\_                   590 ps          551 ps
-cr\_                   470 ps          671 ps
+op\_                   530 ps          435 ps
+tw\_                   590 ps          375 ps
+cr\_                   470 ps          495 ps
 ring_in\_, ring_out\_  2.5 ns          2.465 ns
 all, in shift          5 ns            4.965 ns
 =====================  ==============  ====================
@@ -270,24 +340,27 @@ sum                                            43
 setup                                          25
 logic                                          526
 with 5% OCV                                    552
-period less setup uncertainty                  1,141
-left for wire and buffering                    589
+period less setup uncertainty                  965
+left for wire and buffering                    413
 =============================================  ==========
 
 Wire and buffering, not logic depth, decide the loop. Launch and capture share the lane clock tree
 down to its last buffers, so OCV on the clock costs only a few picoseconds. A lane loop is about
 1,000 cells, so the eight loops take about 15% of all cells against the 35% SLVT cap, and they get
-SLVT cells first. The per-lane loop report gives the slack of every lane at SS with OCV, with no
-exception on any loop path, and its measured slack replaces this budget.
+SLVT cells first. Synthesis builds each loop with 295 ps of margin, so that it leaves synthesis at
+about 670 ps and placement keeps the rest for wires and buffers. Every lane's loop must keep +50 ps
+or more at SS with OCV, with no exception on any loop path. The loop did not change from release
+1.3, where it had +271.0 ps or more, so the shorter period alone takes it to about +95 ps. The
+per-lane loop report gives the slack of every lane, and its measured slack replaces this budget.
 
 The only crossings are the two reset synchronizers and the four-phase handshake between the ring
 node and the ring registers. The handshake holds address, write flag and data stable while the
 request is asserted, and read data and done while the acknowledge is asserted. Its held buses get a
-maximum delay of one core_clk period (1.176 ns) in both directions, no more than one destination
-period, because their data is used only after the request or acknowledge has passed both
+maximum delay of one functional core_clk period (1,000 ps) in both directions, no more than one
+destination period, because their data is used only after the request or acknowledge has passed both
 synchronizer flops. Each reset pin is asynchronous and feeds only its synchronizer, so it gets a
-maximum delay of one period of its clock and no hold check. No other multicycle or false path is
-set.
+maximum delay of one period of its clock (1,000 ps for core_rst_n, 5,000 ps for ring_rst_n) and no
+hold check. No other multicycle or false path is set.
 
 Resets and modes
 ----------------
@@ -309,9 +382,21 @@ Power
 -----
 
 Standard cells have M1 and M2 follow-pin rails. Straps on M5 and M6 reach the rails and the M4 pins
-of the macros, and M8 and M9 carry a mesh, densest over the lanes, whose M9 straps are the supply
-pins. The static drop must stay within 3% on each rail, which is 21 mV at the 0.7 V of the typical
-corner where the drop is checked. Since tmu is the only level, the whole 3% is its own.
+of the B macros. The A and C macros are 8.36 µm wide, so the core's M5 straps cross each of them
+only once or twice a rail, and they get M5 straps of their own: 0.12 µm wide at a 1.08 µm pitch for
+the pair of rails, joined to their M4 pins and to the M6 straps, 7 to 8 a rail over each macro. One
+pattern for each orientation keeps these straps off the pin edge. M8 and M9 carry a mesh, densest
+over the lanes, whose M9 straps are the supply pins. Over the lanes the M8 and M9 straps are 1.0 µm
+wide at a 4 µm pitch, which leaves the 1.0 µm that the kit asks between VDD and VSS beside metal
+1 µm wide (M8.S.8, M9.S.8). Elsewhere they are 1.6 µm wide at an 8 µm pitch.
+
+The macros' straps follow from the worst drop of release 1.3, VDD 2.51% at the VDD terminal of C0,
+whose whole current went through one 0.12 µm M5 strap and its vias. That grid at 1.0 GHz reached
+2.965% in sign-off (run grade-carry-save), against the limit below. The lane straps were 1.6 µm wide
+in releases 1.0 to 1.2, which broke the spacing rule, and release 1.3 rebuilt them in metal.
+
+The static drop must stay within 3% on each rail, which is 21 mV at the 0.7 V of the typical corner
+where the drop is checked. Since tmu is the only level, the whole 3% is its own.
 
 The core feeds the block through bumps on a 50 µm pitch for each rail, the two rails interleaved,
 each landing on the M9 straps of its rail under a 16 µm pad. You give sign-off the straps under each
@@ -319,26 +404,29 @@ pad as the feed points, because feeding every strap would hide the drop (DR10). 
 two M9 straps of a rail lie under each pad. The core sets where the bumps fall on the block, so the
 estimate takes the worst position.
 
+The logic power at the workload, the macros' estimate apart, must stay at or below 23.0 mW. Release
+1.3 drew 18.64 mW at 850 MHz, which is 21.9 mW at 1.0 GHz, so the goal allows about 5% more energy
+for each instruction (11.8 nJ against 11.2 nJ). A register's clock pin costs about 1.1 µW at
+1.0 GHz, so every change records the flops and the power that it adds (Entiat-TMU design review,
+section The 1.0 GHz speed grade).
+
 ================================================  ==================================
 Item                                              Figure
 ================================================  ==================================
-macros (the specification's)                      16 mW (4 a 64x256, 2 each other)
-logic (estimate, 0.4 to 0.8 µW a cell)            20 to 40 mW
-average density                                   1.9 to 2.9 W/mm²
-over the lanes                                    about 5 W/mm²
-current a rail at 0.7 V                           51 to 80 mA
+macros (the specification's, at 1.0 GHz)          18.9 mW (4.71 a 64x256, 2.36 each
+                                                  other)
+logic (the goal)                                  23.0 mW
+average density                                   2.2 W/mm²
+current a rail at 0.7 V                           about 60 mA
 bumps a rail on the core, by position             6 to 12
-drop in M8 and M9 from the pads, worst position   5 to 11 mV
-vias, M5 and M6 straps, rails                     about 2 mV
-expected drop                                     7 to 13 mV, 1.0 to 1.9%
-same mesh fed at one point a bump                 3 to 5.5%
+drop, release 1.3 at 850 MHz                      VDD 2.51%, VSS 1.97% (release-1.3)
+drop, the 1.3 grid at 1.0 GHz                     2.965% (grade-carry-save)
 ================================================  ==================================
 
-The drop comes from a sheet model of the M8 and M9 mesh over the floorplan, with the straps of each
-rail covering 12.5 to 25% of each layer and 25 to 40% over the lanes. It takes M8 and M9 at the
-0.40 Ω a square of M7, because the kit gives no figure for them. The logic power is replaced by the
-measured figure of the workload on the final netlist, and the drop is first checked on the trial
-placement, before the outline freezes.
+The plan first estimated the drop from a sheet model of the M8 and M9 mesh over the floorplan, with
+the straps of each rail covering 12.5 to 25% of each layer and 25 to 40% over the lanes, and M8 and
+M9 at the 0.40 Ω a square of M7, because the kit gives no figure for them. Sign-off's drop on the
+routed layout, at the measured logic power of the workload, replaces it.
 
 Spares
 ------
@@ -370,15 +458,15 @@ ties.
 Every register has a cluster within 22 µm, measured as the Manhattan distance from the register's
 origin to the cluster's centre. Each fence box is divided into as few equal parts as keep every
 point of a part within 20 µm of the part's centre, which leaves 2 µm for the cluster's legal place,
-and each part gets a cluster: two in
-each of lanes 1, 2, 5 and 6, three in lanes 3 and 4 and four in lanes 0 and 7, whose boxes include
-the strips beside the A and C macros, and three in the completion unit. A cluster in a fence joins
-the fence's group. Outside the fences the clusters stand on a grid of 16.2 µm, and points over a
-fence or a macro are dropped: ten in the port band, eight along the B fronts, where the tile write
-unit, the C read unit and the ring node sit, four above and four below the B macros, and two in
-each of the A and C channels. That makes 55 clusters. Each is placed at the nearest legal place to
-its point, clear of taps and macro halos, within 6 µm, and the placed cells around it are legalized
-again (they moved 1 µm at most).
+and each part gets a cluster: two in each of lanes 1, 2, 5 and 6, three in lanes 3 and 4 and four in
+lanes 0 and 7, whose boxes include the strips beside the A and C macros, and three in the completion
+unit. A cluster in a fence joins the fence's group. Outside the fences the clusters stand on a grid
+of 16.2 µm, and points over a fence or a macro are dropped: ten in the port band, eight along the B
+fronts, where the tile write unit, the C read unit and the ring node sit, four above and four below
+the B macros, and two in each of the A and C channels. In release 2.0 the larger completion fence
+covers one of these grid points, so the grid leaves 29 and there are 54 clusters (55 in release
+1.3). Each is placed at the nearest legal place to its point, clear of taps and macro halos, within
+6 µm, and the placed cells around it are legalized again (they moved 1 µm at most).
 
 Every input of a spare gate hangs on the tie cell of its row, and its output stays open. The spare
 flop's D, SI and SE are tied low too. Its clock pin is on the clock net that most of the registers
@@ -398,30 +486,19 @@ the kind and an index (spare_29_inv_1). The cell count, the Vt mix and the power
 apart, and ``make spare-map`` writes the spare map of the routed layout (instance, kind, place,
 region, clock and whether it is free) to views/tmu_spares.tsv.
 
-The 55 clusters hold 715 cells and 76.2 µm², 1.2% of the standard-cell area, which is the usual
-order for a block that may need several small fixes in each unit in its life. They add 0.4 points
-of utilization, leak 0.08 µW at TT and draw 43 µW at the workload, nearly all of it the 55 flops'
-clock pins; the tree's cells for them are counted with the tree (run release-1.2).
+The 54 clusters hold 702 cells, about 1.2% of the standard-cell area, which is the usual order for
+a block that may need several small fixes in each unit in its life. They add 0.4 points of
+utilization (58.46% to 58.87% in grade-candidate). In release 1.2 the 55 clusters leaked 0.08 µW
+at TT and drew 43 µW at the workload at 850 MHz, nearly all of it the flops' clock pins, and the
+tree's cells for them are counted with the tree (run release-1.2).
 
 A metal-only change is written in eco/NAME/change.eco and built by ``make eco-metal ECO=eco/NAME``
 (README, Metal-only ECO). Its RTL stays a patch, eco/NAME/rtl.patch, that ``make eco-rtl`` applies to
 a copy of the base RTL, so that the base layers are always rebuilt from the RTL that made them.
 
-Release 1.3 adds STATUS.dropped this way (eco/status_dropped). The flag's register hangs on the
-free-running core_clk, as CTRL does, and not on the ring registers' gated clock beside
-STATUS.invalid and STATUS.overflow. No spare flop sits on that gated clock, and moving a flop's
-clock pin to it would change the clock tree, which a metal-only change keeps. Putting the flag
-behind the gate would also need the drop in the gate's enable, and so a new gate term. On the free
-clock the gate enables, and with them the rules G1 to G3, stay as they were, and the flop costs no
-clock power that the spare did not already draw. The free-running spare flop nearest both the
-sequencer, where the drop is decided, and the ring registers is spare_09_flop_0, about 60 µm
-(Manhattan) from each. The next state takes a NAND2, three NOR2 and an AOI22 beside it (cluster 09,
-and one NOR2 of cluster 02), and the STATUS read data a NOR2, two inverters and an AOI22 of cluster
-22 beside the ring registers, which change the inputs of the AO32 in front of rdata[2]. The flag's
-flop joins scan chain 3, one of the shortest, between two tile write flops and 19.0 µm off their
-path, so the chain grows from 481 to 482 flops and the chains stay balanced. The link into its SI
-missed the hold margin at FF (+8.7 ps), so a spare buffer of cluster 09 went in front of it (+21.9
-ps).
+Release 1.3 added STATUS.dropped this way, on the free-running clock, because the 1.2 base layers
+had no spare flop on the ring registers' gated clock. In release 2.0 the flag is part of the RTL,
+behind that gate beside the other flags, and every spare of the new base layers is free.
 
 Verification
 ------------
@@ -455,86 +532,80 @@ test=accumulate           the accumulate run again from a random state of every 
                           bench variable, with the RTL assertions on
 ========================  ==========================================================================
 
-Every run ends with an idle window of more than 4,096 core cycles. ``make gate-check`` runs the
-same bench on the RTL with probes bound into the clock gate cells and the macro models, and checks
-the rules G1 to G3 and M1 to M4 of the interface specification (section Clock gates and macro
-enables) in every run, since no port shows them.
+Every run ends with an idle window of more than 4,096 core cycles. The bench is that of release 1.3
+and is locked. Sign-off runs it at +period_ns=1.0, the first clock of design.json, and ``make
+gate-check`` and the workload dump run it at 1.0 ns too. ``make gate-check`` runs the same bench on
+the RTL with probes bound into the clock gate cells and the macro models, and checks the rules G1 to
+G3 and M1 to M4 of the interface specification (section Clock gates and macro enables) in every run,
+since no port shows them.
 
 You run sign-off with ``signoff run signoff/tmu.toml``, against the specification's limits in
-signoff/tmu.limits.toml. Every landing runs the lock, design, bench, coverage and mutant checks, the flow through
-global placement, the equivalence of its netlist with the RTL and the early checks on the placed
-design. The project's own scripts cover the scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, the gate and macro check, the per-lane
-loop report, the clock report, the exceptions of each mode, the views read as the core reads them,
-the Vt mix, utilization and outline, pin sides, and the floorplan and scan settings of the placed
-design. Each of them is seen to fail on a bad input, most as a fault that sign-off plants. Flat
-timing across a hierarchy needs no script, because tmu is the only level. ``make signoff`` rebuilds
-the block from a clean checkout to GDS and runs all of these.
+signoff/tmu.limits.toml. Every landing runs the lock, design, bench, coverage and mutant checks, the
+flow through global placement, the equivalence of its netlist with the RTL and the early checks on
+the placed design. The project's own scripts cover the scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, the gate and macro check,
+the per-lane loop report, the clock report, the exceptions of each mode, the views read as the core
+reads them, the Vt mix, utilization and outline, pin sides, the signal pins against those of release
+1.3 (``make pin-check``), and the floorplan and scan settings of the placed design. Each of them is
+seen to fail on a bad input, most as a fault that sign-off plants. Flat timing across a hierarchy
+needs no script, because tmu is the only level. ``make signoff`` rebuilds the block from a clean
+checkout to GDS and runs all of these.
 
 As built
 --------
 
-The estimates above were replaced by these measured figures of the release run release-1.3
-(runs/release-1.3.rst), with release-1.2's beside them. The outline is frozen at the figures of RTL
-freeze, and the die area is a limit of the specification. Since the freeze the RTL has changed for
-DR12, its assertions wait for their domain's reset, and the flags that serve only those assertions
-stay out of synthesis. The last two left the netlist unchanged. Release 1.2 changed no RTL, and
-release 1.3 changed it by the patch of STATUS.dropped, which went into the 1.2 layout in metal.
+Release 2.0 is built on new base layers from the RTL under rtl/, and its release run is
+release-2.0. Until that run is recorded, the table gives the figures of the grade's candidate layout
+(run grade-candidate, sign-off's own checks on that layout), and a row that the candidate did not
+measure says so. The outline is frozen at the figures of RTL freeze, and the die area is a limit of
+the specification.
 
 ======================================  ===================================  ===========================
-Figure                                  As built, release 1.3                release 1.2
+Figure                                  Release 2.0 (grade-candidate)        Release 1.3 (release-1.3)
 ======================================  ===================================  ===========================
-cells at synthesis                      38,514 in the base layers, with      38,514
-                                        7,766 flops, and 38,687 for the
-                                        patched RTL, with 7,767
+core_clk                                1.0 ns                               1.176 ns
 die                                     113.40 × 169.02 µm                   the same
 core                                    111.24 × 166.86 µm, 1.5 times as     the same
                                         tall as wide
-utilization                             58.2% at placement with the spares,  the same
-                                        58.8% routed
-placed cells                            42,778, 715 of them spares, 11 of    42,778, no spare used
-                                        those used
-spare cells                             715 in 55 clusters, 76.2 µm²         the same
-threshold flavours                      RVT 92.2%, LVT 6.3%, SLVT 1.5%       the same
-lane fences                             69.3 to 70.1% of own cells, 71.0 to  the same
-                                        72.5% with added buffers and spares
-scan chains                             16 of 481 or 482 flops on core_clk,  16 of 481 or 482, 1 of
-                                        1 of 59 on ring_clk, one spare flop  59, no spare on a chain
-                                        on chain 3
-setup slack at SS, hold slack at FF     +78.2 ps, +11.3 ps                   +78.2 ps, +11.1 ps
-accumulate loop slack at SS             +271.0 to +319.8 ps                  the same
-lane M8 and M9 straps                   1.0 µm at a 4 µm pitch               1.6 µm, 68 router markers
-logic power at the workload             18.64 mW                             18.65 mW
-power at the workload                   53.8 mW, 35.2 mW of it in the        the same
-                                        macros (estimate)
-static drop                             VDD 2.51%, VSS 1.97%                 VDD 2.51%, VSS 1.96%
+utilization                             58.87% at placement with the         58.2% at placement with
+                                        spares, 59.63% at global route       the spares, 58.8% routed
+lane fences                             69.5 to 69.8% of own cells           69.3 to 70.1%
+completion fence                        70.3% of own cells, 1,004.6 µm²      no figure here
+spare cells                             54 clusters of 13 cells              715 in 55 clusters
+setup slack at SS                       +53.0 ps, in the flow's own timer    +78.2 ps
+hold slack at FF                        +10.6 ps                             +11.3 ps
+router markers                          0                                    0
+cells at synthesis, placed cells        not measured on the candidate        38,687 with 7,767 flops,
+                                                                             42,778 placed
+threshold flavours, scan chains         not measured on the candidate        RVT 92.2%, LVT 6.3%,
+                                                                             SLVT 1.5%, 16 chains of
+                                                                             481 or 482 and 1 of 59
+accumulate loop slack at SS             not measured on the candidate        +271.0 to +319.8 ps
+logic power at the workload             not measured on the candidate        18.64 mW
+static drop                             not measured on the candidate,       VDD 2.51%, VSS 1.97%
+                                        sign-off's grid check passes
 ======================================  ===================================  ===========================
 
-Release 1.3 kept every cell of the 1.2 layout where it was. The flag took spare cells that the base
-layers already held, and the change rerouted only the nets that it touched and the supply straps
-over the lanes, so its figures differ from 1.2's by a few tenths of a picosecond and microwatt.
-
-Release 1.2 added the spares of section Spares to the base layers and built the layout again
-around them, with the same flow settings. Their stage fixes the clusters after placement and
-legalizes the cells around them, so the tree, repair and routing differ from 1.1's. Setup and the
-loops came out wider and hold 0.6 ps narrower, and the macros' hold took fewer buffers, by the
-ordinary scatter of a new layout rather than by a change of method.
+Release 2.0 changes the RTL of release 1.3 in four places: STATUS.dropped is in the RTL on the ring
+registers' gated clock, the completion unit has a seventh stage, the lanes load their result from
+the accumulator, and the tile write data load reads tw_valid and registered terms alone (sections
+Pipeline and Clocking). They add about 236 flops in the completion unit, one a lane and one in the
+sequencer. Releases 1.0 to 1.3 were built at 1.176 ns, 1.3 as a change in metal on the base layers
+of 1.2 (commit bf78e30).
 
 Release 1.1 recovered logic power at the same function, clock, outline and workload
-(runs/power-recovery.rst). Synthesis reads the bench's workload and prices its power, and may use
-RVT cells, which it took for most of the logic and the registers; placement and repair price the
-same workload; repair aims 30 ps beyond the clock at SS, so that the slower cells keep the margin.
-The floorplan now takes the frozen core as given rather than sizing it from the netlist, so the
-larger netlist raised the utilization by 0.8 points. The lane fences stay sized from synthesis at
-the 70% of the Floorplan section, which the bands of the frozen outline just hold; placement repair
-and the tree add 0.5 to 2 points inside them, and the floorplan check judges each lane's own cells
-at 70% with a point for repair, and reports the rest.
+(runs/power-recovery.rst), and its method stands. Synthesis reads the bench's workload and prices
+its power, and may use RVT cells, which it takes for most of the logic and the registers; placement
+and repair price the same workload; repair aims 30 ps beyond the clock at SS, so that the slower
+cells keep the margin. The floorplan takes the frozen core as given rather than sizing it from the
+netlist. The lane fences stay sized from synthesis at the 70% of the Floorplan section; placement
+repair and the tree add 0.5 to 2 points inside them, and the floorplan check judges each lane's own
+cells at 70% with a point for repair, and reports the rest.
 
-The planned size is corrected to the measured 41,880 placed cells of release 1.0 (42,612 in release
-1.1). The 51,000 of the requirements
-and of the Floorplan table were an estimate made before any synthesis, and the block already has
-eight lanes, the largest lane count that the specification allows. The difference lies in the
-lanes: first synthesis mapped the eight of them into 24,480 cells against the 32,000 assumed
+The planned size was corrected to the measured 41,880 placed cells of release 1.0. The 51,000 of the
+requirements and of the Floorplan table were an estimate made before any synthesis, and the block
+already has eight lanes, the largest lane count that the specification allows. The difference lies
+in the lanes: first synthesis mapped the eight of them into 24,480 cells against the 32,000 assumed
 (runs/synth-first.rst), while the other units came out near their estimates. No logic was added or
 removed for size. The Floorplan table stays as the record of what was assumed, and the cell-count
 check still holds the block to the 51,000 of the estimate, as its ceiling.
