@@ -19,7 +19,7 @@ Core clock domain, all on the west edge:
 =================  =====  =====  ====================================================
 Port               Dir    Bits   Use
 =================  =====  =====  ====================================================
-core_clk           in     1      core clock, 850 MHz
+core_clk           in     1      core clock, 1.0 GHz (850 MHz in release 1.3)
 core_rst_n         in     1      core reset, active low, asynchronous at the pin
 op_valid           in     1      decoded op offered
 op_data            in     32     op word
@@ -216,7 +216,7 @@ events and retire. A write is combined with the events of its cycle as follows:
 STATUS.invalid is set when an element raises invalid and STATUS.overflow when a finite element
 rounds to infinity (see the Entiat-TMU plan, section Arithmetic). STATUS.dropped is set when an op
 with a reserved opcode is dropped at the head of the queue. Releases 1.0 to 1.2 lack STATUS.dropped,
-and bit 2 of STATUS reads 0 there.
+and bit 2 of STATUS reads 0 there. Release 1.3 and later have it, with the behaviour given here.
 
 Clock gates and macro enables
 -----------------------------
@@ -224,7 +224,10 @@ Clock gates and macro enables
 The block has 13 clock gates on core_clk: one for each of the eight lanes, and one each for the
 operand feeder, the completion unit, the tile write staging, the C read staging and the ring
 registers. CTRL and the op queue sit on the free-running clock. ring_clk has no gate. Each gate
-passes a rising edge of core_clk when its enable was high in the cycle before that edge.
+passes a rising edge of core_clk when its enable was high in the cycle before that edge. The ring
+registers' gate, behind which STATUS and ICOUNT sit, opens for a register access and for each event
+that changes them: an element that raises invalid or overflow, the drop of an op with a reserved
+opcode, and a retire.
 
 With CTRL.clock-gate enable set (its reset value), scan_en low and the core reset low:
 
