@@ -218,12 +218,12 @@ The 1.0 GHz speed grade
 -----------------------
 
 Release 2.0 clocks core_clk at 1.0 ns instead of 1.176 ns, on new base layers, with the outline,
-pins, port delays and modes of release 1.3. The grade was reviewed before its RTL changed. SG1 to SG5
-are the findings of that review, and SG6 to SG16 the ways in which the grade's own changes can go
-wrong. Severity names the kind of fault in brackets: a budget of the plan, or a limit that the
-locked bench or sign-off imposes. A status that names grade-trial or grade-candidate gives a figure
-of a trial layout, which the release run release-2.0 replaces. ``make gate-check`` was run on the
-RTL of commit 9bf1838 at 1.0 ns, and every run passed.
+pins, port delays and modes of release 1.3. SG1 to SG5 are the findings of the grade's review, and
+SG6 to SG16 the ways in which the grade's own changes can go wrong. Severity names the kind of fault
+in brackets: a budget of the plan, or a limit that the locked bench or sign-off imposes. A status
+that names grade-trial or grade-candidate gives a figure of a trial layout, which the release run
+release-2.0 replaces. ``make gate-check`` was run on the RTL of commit 9bf1838 at 1.0 ns, and every
+run passed.
 
 .. list-table::
    :header-rows: 1
