@@ -23,12 +23,36 @@ source $flow_dir/scan_stitch.tcl
 # buffer the ports
 # Every port that switches gets a buffer between its pin and the logic, so
 # no port drives or loads a gate of the design directly.
+set before_ports [dict create]
+foreach inst [$block getInsts] {
+  dict set before_ports [$inst getName] 1
+}
 buffer_ports -buffer_cell $port_buffer
 adopt_buffers $netlist_cells
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_ports [$inst getName]]} {
+    lappend port_buffers $inst
+  }
+}
 
 # buffer scan_en and repair slew and load
 estimate_parasitics -placement
 repair_design
+adopt_buffers $netlist_cells
+
+# repair setup on the placement's wires
+# Synthesis builds some adders as ripple chains that its estimate passes and
+# placement does not, so the worst paths are sized up here, ahead of the
+# clock tree, to keep the margin that the tree's skew and routing use up.
+# The port buffers are held, since this repair would take some of them out.
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $place_setup_margin
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
 adopt_buffers $netlist_cells
 
 # legalize

@@ -39,9 +39,23 @@ foreach {grid domain pitch width} [list core CORE $upper_mesh_pitch $mesh_width 
 }
 
 # reach the macro pins from the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $wide_macro_masters \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# feed the narrow macros through straps of their own
+# An A or C macro is 8.36 um wide, so the core's M5 straps cross it once or
+# twice a rail, and its whole current went through that one strap and its
+# vias: the worst drop of release 1.3 lay at the C macros. Each orientation
+# gets its pattern, which keeps the straps off the pin edge.
+foreach {orient offset} [list R0 $narrow_macro_strap_offset MY $narrow_macro_strap_edge] {
+  define_pdn_grid -name narrow_$orient -voltage_domains CORE -macro -cells $narrow_macro_masters -orient $orient \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  add_pdn_stripe -grid narrow_$orient -layer M5 -width 0.12 -spacing [expr {$narrow_macro_strap_pitch / 2 - 0.12}] \
+    -pitch $narrow_macro_strap_pitch -offset $offset
+  add_pdn_connect -grid narrow_$orient -layers {M4 M5}
+  add_pdn_connect -grid narrow_$orient -layers {M5 M6}
+}
 
 pdngen
 odb::dbRegion_destroy $mesh_band

@@ -52,13 +52,17 @@ set strap_pitch 5.4
 set mesh_pitch 12.0
 set mesh_width 1.6
 set upper_mesh_pitch 8.0
-# The lane band's straps stand 2 um apart. At 1.6 um wide they leave 0.4 um
-# between VDD and VSS, where the kit asks 1.0 um beside metal 1 um wide
-# (M8.S.8, M9.S.8). The base layers of release 1.2 were built so and keep it;
-# a change in metal builds the lane straps at lane_mesh_width_fixed.
-set lane_mesh_width $mesh_width
-set lane_mesh_width_fixed 1.0
+# The lane band's straps stand 2 um apart, so they are 1.0 um wide, which
+# leaves the 1.0 um that the kit asks between VDD and VSS beside metal 1 um
+# wide (M8.S.8, M9.S.8). The ECO stage's grid rebuild uses the same width.
+set lane_mesh_width 1.0
+set lane_mesh_width_fixed $lane_mesh_width
 set m7_width 0.544
+set wide_macro_masters {fakeram7_64x256}
+set narrow_macro_masters {fakeram7_256x32 fakeregfile_128x64}
+set narrow_macro_strap_pitch 1.08
+set narrow_macro_strap_offset 0.6
+set narrow_macro_strap_edge 0.06
 
 # scan
 set plain_flop_pattern {^DFFHQNx[0-9]+_ASAP7_75t_(L|SL|R)$}
@@ -80,14 +84,15 @@ set accumulator_regexp {[./]acc\[[0-9]+\]}
 
 # placement
 set place_density 0.62
+set place_setup_margin 40
 set port_buffer BUFx2_ASAP7_75t_L
 
 # drop estimate
 set bump_pitch 50.0
 set bump_pad 16.0
 set upper_mesh_resistance {M8 8.4e-3 M9 8.9e-3}
-set logic_power_mw 40.0
-set macro_power_mw {fakeram7_64x256 4.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
+set logic_power_mw 23.0
+set macro_power_mw {fakeram7_64x256 4.71 fakeram7_256x32 2.36 fakeregfile_128x64 2.36}
 set supply_voltage 0.70
 set slow_supply_voltage 0.63
 
