@@ -124,15 +124,17 @@ set body {
     set used [expr {$used + [master_area [$inst getMaster]]}]
   }
   set utilization [expr {100 * $used / ($width * $height)}]
-  # The outline is the one frozen at RTL freeze, sized then for 56% at placement;
-  # a netlist built for power takes a little more of it.
+  # The outline is the one frozen at RTL freeze, sized then for 56% at placement.
+  # The 1.0 GHz grade's trial placement of the 1.3 function took 58.3% with its
+  # spares and routed without congestion in the lanes, so the grade's stages
+  # may take it to 60%.
   judge outline/size [expr {abs($width - 111.24) < 0.001 && abs($height - 166.86) < 0.001 \
     && abs($die_x1 - $die_x0 - 113.40) < 0.001 && abs($die_y1 - $die_y0 - 169.02) < 0.001}] \
     [format "core %.2f x %.2f um, die %.2f x %.2f um" $width $height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
   if {$routed} {
     judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 62.0}] [format "%.2f%%, routed" $utilization]
   } else {
-    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 59.0}] [format "%.2f%%" $utilization]
+    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 60.0}] [format "%.2f%%" $utilization]
   }
 
   # macro places and orientations
