@@ -36,3 +36,7 @@ supply-markers-1.2,router check of the 1.2 layout,,,,,68,,,supply-markers.rst
 release-1.3,release,78.2,0,11.3,0,0,6441.7,18.64,release-1.3.rst
 eco-scan-drill,eco stage,,,,,0,,,release-1.3.rst
 drc-draws-1.3,drc seeds 2 to 19,,,,,0,,,release-1.3.rst
+grade-trial,global route,43.0,0,10.1,0,,,,grade-closure.rst
+grade-kept,placement,20.1,0,,,,,,grade-closure.rst
+grade-carry-save,signoff partial,49.2,0,11.1,,,,23.10,grade-closure.rst
+grade-candidate,signoff partial,61.7,0,10.4,0,,6604.5,22.36,grade-closure.rst
