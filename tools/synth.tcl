@@ -37,9 +37,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Derate cells 5% beyond the sign-off derate, as room for what placement adds
 set_timing_derate -late 1.10 -cell_delay
 
-# Build each lane's accumulate loop for about 670 ps, so that some 295 ps of the
+# Build each lane's accumulate loop for about 605 ps, so that some 360 ps of the
 # period stay for the wires and buffers that placement adds inside the loop
-set_path_margin 295 -to [get_cells {g_lane*.u_lane/acc* g_lane*.u_lane/result*}]
+set_path_margin 360 -to [get_cells {g_lane*.u_lane/acc* g_lane*.u_lane/result*}]
 
 # Price the power of the bench's workload, without clock gates of its own
 read_activity -scope tmu_tb/dut [dict get $options -activity]
