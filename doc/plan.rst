@@ -347,8 +347,8 @@ left for wire and buffering                    413
 Wire and buffering, not logic depth, decide the loop. Launch and capture share the lane clock tree
 down to its last buffers, so OCV on the clock costs only a few picoseconds. A lane loop is about
 1,000 cells, so the eight loops take about 15% of all cells against the 35% SLVT cap, and they get
-SLVT cells first. Synthesis builds each loop with 295 ps of margin, so that it leaves synthesis at
-about 670 ps and placement keeps the rest for wires and buffers. Every lane's loop must keep +50 ps
+SLVT cells first. Synthesis builds each loop with 360 ps of margin, so that it leaves synthesis at
+about 605 ps and placement keeps the rest for wires and buffers. Every lane's loop must keep +50 ps
 or more at SS with OCV, with no exception on any loop path. The loop did not change from release
 1.3, where it had +271.0 ps or more, so the shorter period alone takes it to about +95 ps. The
 per-lane loop report gives the slack of every lane, and its measured slack replaces this budget.
