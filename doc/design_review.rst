@@ -221,8 +221,9 @@ Release 2.0 clocks core_clk at 1.0 ns instead of 1.176 ns, on new base layers, w
 pins, port delays and modes of release 1.3. SG1 to SG5 are the findings of the grade's review, and
 SG6 to SG16 the ways in which the grade's own changes can go wrong. Severity names the kind of fault
 in brackets: a budget of the plan, or a limit that the locked bench or sign-off imposes. A status
-that names grade-trial or grade-candidate gives a figure of a trial layout, which the release run
-release-2.0 replaces. ``make gate-check`` was run on the RTL of commit 9bf1838 at 1.0 ns, and every
+that names grade-trial or grade-carry-save gives a figure of a trial layout. The release run,
+release-2.0, signed off commit 2401fb6 from a clean clone, and every check of sign-off and of the
+project passed in it. ``make gate-check`` was run on the RTL of commit 9bf1838 at 1.0 ns, and every
 run passed.
 
 .. list-table::
@@ -243,8 +244,8 @@ run passed.
      - The goal is 23.0 mW, which allows about 5% more energy per instruction than release 1.3
        (11.8 nJ against 11.2 nJ). Each change records its flops and its power.
      - sign-off's power at the workload, with the bench at +period_ns=1.0, and the release record
-     - fix made: the carry-save multiply reached 23.10 mW and was not kept (run grade-carry-save).
-       The figure of the kept design comes from release-2.0
+     - closed: the carry-save multiply reached 23.10 mW and was not kept (run grade-carry-save),
+       and the release draws 22.38 mW of logic at the workload (run release-2.0)
    * - SG2
      - Release 1.3 placed at 58.2% against the floorplan check's 59%, and its lane fences held up to
        70.1% of their own cells against 71%. That leaves room for about 400 scan flops, and a
@@ -253,9 +254,10 @@ run passed.
      - A trial placement of the 1.3 function at 1.0 GHz sets the bounds, each with its reason, and
        every change carries its flop and area cost (Entiat-TMU plan, section Floorplan).
      - the trial placement and congestion map in runs/, and the floorplan check
-     - open: grade-trial set the bounds of 60% with spares, 71% in each lane fence and 62% routed,
-       and grade-candidate placed at 58.87% with spares, fences at 69.5 to 69.8%. The floorplan
-       check still judges placement against 59%
+     - closed: grade-trial set the bounds of 60% with spares, 71% in each lane fence and 62%
+       routed. The release placed at 59.04% with spares and routed at 59.87%, with the lane fences
+       at 69.8 to 70.7% of their own cells, and the floorplan check judges placement against 60%
+       (run release-2.0)
    * - SG3
      - The locked bench counts exactly 512 feeder gate edges for each instruction (G2) and expects
        every core port to accept three cycles after the reset is released. A second stage behind
@@ -264,8 +266,9 @@ run passed.
      - A broadcast stage belongs at the lane inputs behind the lane gates, and a port path gets
        duplicated registers rather than another cycle.
      - make gate-check and test=reset_edges, on the RTL and the gate netlists
-     - closed on the RTL: the grade adds no stage behind the feeder's gate and no port register,
-       and make gate-check passes every run. The gate netlists come with release-2.0
+     - closed: the grade adds no stage behind the feeder's gate and no port register, make
+       gate-check passes every run, and sign-off's gate-level runs of the bench pass on both
+       netlists, 24 of 24 from three random starts and from all ones (run release-2.0)
    * - SG4
      - RTL work that stops when placed slack is within 5% of the period allows −50 ps. The clock
        tree then adds about 21 ps of skew, and layouts of one netlist scatter by 22 ps, so such a
@@ -273,9 +276,10 @@ run passed.
      - medium (budget)
      - RTL work goes on until placed slack at SS is +30 ps or better.
      - the placed timing report at SS with scan flops, clock gates, OCV and uncertainty
-     - open: the multiply (fraction_l1 to product_l2) stays at +20.9 ps placed before repair
-       (grade-trial), since its fix broke the power goal (SG1). Placement now repairs setup with a
-       40 ps margin, and grade-candidate has +53.0 ps at SS
+     - closed by the placement repair: placement repairs setup with a 40 ps margin, and
+       release-2.0 placed at +68.2 ps at SS after it (make place-report) and signed off at +58.3 ps.
+       The multiply (fraction_l1 to product_l2) stays at +20.9 ps placed before that repair
+       (grade-trial), since its fix broke the power goal (SG1)
    * - SG5
      - The accumulate loop, unchanged, falls from +271 ps to about +95 ps. The static drop, scaled
        by the clock, reaches about 3.0% at the power goal.
@@ -283,8 +287,9 @@ run passed.
      - The loop keeps +50 ps or more at SS with OCV, with no exception. The supply grid is planned
        again from the worst point of release 1.3, at the VDD terminal of C0.
      - the loop report at SS with OCV, and sign-off's drop per rail
-     - open: the 1.3 grid at 1.0 GHz reached 2.965% (run grade-carry-save), and the narrow macros
-       have straps of their own (SG13). The loop and drop figures come from release-2.0
+     - closed: the worst loop, lane 6, keeps +81.1 ps at SS with OCV and no exception, and the drop
+       is VDD 2.28%, VSS 1.38% (run release-2.0). The 1.3 grid at 1.0 GHz had reached 2.965% (run
+       grade-carry-save) before the narrow macros got straps of their own (SG13)
    * - SG6
      - The tile write port has 375 ps inside the block, 176 ps less than at 1.176 ns. tw_valid
        passed the accept logic, the buffer number and the core reset before it enabled the
@@ -298,8 +303,10 @@ run passed.
        loads on a registered enable.
      - sign-off's setup at SS on the tw\_ and cr\_ port groups, the integrator read, test=ordering
        (buffers 6 and 7), test=core_reset, test=reset_edges
-     - fix made: the bench passes on the RTL (make gate-check), grade-candidate has +53.0 ps at SS.
-       The port groups' figures come from release-2.0
+     - closed: the bench passes on the RTL (make gate-check) and in sign-off's gate-level runs.
+       tw_valid to u_tile_write.entry_data is the block's worst endpoint at +58.3 ps at SS, the
+       tw_ready port has +93.4 ps, and the integrator read passes at SS, TT and FF (run
+       release-2.0)
    * - SG7
      - A clock gate's enable is checked against the gate's own clock pin, which the tree reaches
        earlier than the registers behind it, so an enable path has less than a period. At 1.0 ns
@@ -309,8 +316,8 @@ run passed.
      - Enables are formed from registered terms where the protocol allows, and the enable setup of
        every gate cell is timed at SS like any data path.
      - sign-off's clock-gating setup at SS
-     - open: sign-off's slack check passes on grade-candidate. The gating slack of the release comes
-       from release-2.0
+     - closed: the worst clock-gate enable, u_cg_tile_write from tw_valid, has +97.9 ps at SS (run
+       release-2.0)
    * - SG8
      - Placement now repairs setup with a 40 ps margin after the repair of slew and load. The cells
        that it sizes up shorten short paths too, so hold at FF can fall where it was met before.
@@ -318,7 +325,7 @@ run passed.
      - The port buffers are held through that repair, and the hold repair after the tree runs at
        FF on the final cells.
      - hold at FF in sign-off
-     - open: +10.6 ps at FF on grade-candidate, to be confirmed by release-2.0
+     - closed: hold is +10.5 ps at FF, +16.8 ps at TT and +28.2 ps at SS (run release-2.0)
    * - SG9
      - The completion unit has seven stages, one more than in 1.3, so its gate stays open a cycle
        longer after the last element, which could break G3. A stage that read or wrote C again would
@@ -349,7 +356,8 @@ run passed.
      - The tile write change moves terms out of the data load and adds no register, and no other
        port path changes.
      - test=reset_edges on the RTL and the gate netlists
-     - closed on the RTL (make gate-check). The gate netlists come with release-2.0
+     - closed: test=reset_edges passes on the RTL (make gate-check), and sign-off's gate-level runs
+       of the bench pass on both netlists, 24 of 24 (run release-2.0)
    * - SG12
      - The crossing buses and core_rst_n were bounded by 1,176 ps. At 1.0 ns that is more than one
        destination period, so a held bus could still settle after the request has passed the
@@ -358,7 +366,9 @@ run passed.
      - One setting bounds every crossing and core_rst_n by one functional core_clk period, 1,000 ps.
        ring_rst_n keeps 5,000 ps.
      - sign-off's constrained and crossings checks, and the exceptions report
-     - open: the constraints carry 1,000 ps. The checks come with release-2.0
+     - closed: the constraints carry 1,000 ps, sign-off's constrained, exceptions and crossings
+       checks pass (reset, synchronizers and qualified buses), and make exceptions-report passes
+       (run release-2.0)
    * - SG13
      - The drop grows with the clock. In release 1.3 the worst point (VDD 2.51%) lay at the VDD
        terminal of C0, whose whole current went through one 0.12 µm M5 strap and its vias, and the
@@ -368,7 +378,8 @@ run passed.
        rails, joined to their M4 pins and to the M6 straps, 7 to 8 a rail over each macro. Each
        orientation has its own pattern, which keeps the straps off the pin edge.
      - sign-off ir, per rail
-     - open: sign-off's grid check passes on grade-candidate. The drop comes from release-2.0
+     - closed: VDD 15.98 mV (2.28%) and VSS 9.64 mV (1.38%), with the worst VDD terminals at C1 and
+       then C0 (run release-2.0)
    * - SG14
      - The locked bench runs at 1.176 ns unless it is told the period. A sign-off or gate check run
        at that period would check the old clock's phases against the ring, and a workload dump at it
@@ -377,8 +388,8 @@ run passed.
      - Sign-off adds +period_ns=1.0, the first clock of design.json, to every run, and make
        gate-check and the workload dump use 1.0 ns too.
      - the first line of every bench log, which prints the period
-     - closed for make gate-check, whose logs print core_clk 1.000 ns. Sign-off's own runs come with
-       release-2.0
+     - closed: make gate-check's logs print core_clk 1.000 ns, and in release-2.0 sign-off's bench
+       passed 16 of 16 and its gate-level runs 24 of 24 with the +period_ns=1.0 that sign-off adds
    * - SG15
      - The lane band's M8 and M9 straps were 1.6 µm wide in releases 1.0 to 1.2 and left 0.4 µm
        between VDD and VSS, where the kit asks 1.0 µm (M8.S.8, M9.S.8). Sign-off did not judge the
@@ -387,7 +398,8 @@ run passed.
      - The lane straps are 1.0 µm wide at a 4 µm pitch from the first grid, and the routing and ECO
        stages fail on any marker that the detailed router leaves.
      - the routing stage and the ECO stage
-     - closed: grade-candidate routes with 0 router markers
+     - closed: release-2.0 routes with 0 router markers, and its DRC draw holds no M8.S.8 or M9.S.8
+       marker
    * - SG16
      - STATUS.dropped now sits on the ring registers' gated clock. A drop in a cycle in which the
        gate is closed would be lost, and a gate that opened for every drop burst could break G3.
@@ -397,4 +409,5 @@ run passed.
      - test=ring_events+dropped with gating on, make gate-check (G3 and the dropped probe), the
        faults of STATUS.dropped
      - closed on the RTL: make gate-check passes, and its probe counts 43 drops in the dropped
-       test, with one read and one clearing write in a drop cycle in the sweep
+       test, with one read and one clearing write in a drop cycle in the sweep. Sign-off's faults
+       failed as they should, 18 of 18 (run release-2.0)

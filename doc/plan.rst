@@ -253,17 +253,17 @@ The 1.0 GHz grade
 Release 2.0 keeps the outline (die 113.40 × 169.02 µm, core 111.24 × 166.86 µm), the macros and
 their places, the pins, the 12 µm port band and the rules that size the lane and completion fences.
 What moved is the room that the grade's changes may take. A trial placement of the 1.3 function at
-1.0 ns (run grade-trial) set these bounds, and the grade's candidate layout (run grade-candidate)
-holds them:
+1.0 ns (run grade-trial) set these bounds, and the release layout (run release-2.0) holds them:
 
 =====================================  =======  ======================  ======================
-Figure                                 Bound    grade-trial             grade-candidate
+Figure                                 Bound    grade-trial             release-2.0
 =====================================  =======  ======================  ======================
-placement                              none     57.90%                  58.46%
-placement with the spares              ≤ 60%    58.31%                  58.87%
-after the clock tree                   none     58.74%                  59.34%
-at global route                        ≤ 62%    59.14%                  59.63%
-each lane fence, own cells             ≤ 71%    69.8 to 70.1%           69.5 to 69.8%
+placement                              none     57.90%                  58.64%
+placement with the spares              ≤ 60%    58.31%                  59.04%
+after the clock tree                   none     58.74%                  59.56%
+at global route                        none     59.14%                  59.86%
+routed                                 ≤ 62%    not run                 59.87%
+each lane fence, own cells             ≤ 71%    69.8 to 70.1%           69.8 to 70.7%, routed
 completion fence, own cells            none     70.3%                   70.3%, on 1,004.6 µm²
 =====================================  =======  ======================  ======================
 
@@ -276,9 +276,9 @@ was congested, and the layers were used at 9.9% (M2), 19.1% (M3), 20.1% (M4), 13
 the grade's changes do not touch, so placement with the spares may reach 60%, about 310 µm² above
 the trial, and the routed layout 62%, the top of the range that this section expects. Every change
 of the grade records its flops and its area against these bounds. The completion fence grew with
-the unit's new stage and now covers one site of the spare grid, which leaves 54 clusters. Note that
-the floorplan check still judges placement with the spares against 59%, a point tighter than the
-bound.
+the unit's new stage and now covers one site of the spare grid, which leaves 54 clusters. The
+floorplan check judges placement with the spares against 60%. In release-2.0 the lane fences hold
+72.0 to 73.0% once the buffers that the flow added inside them are counted.
 
 Clocking
 --------
@@ -295,14 +295,17 @@ and nets. Setup is met at SS (0.63 V, 100 °C), and hold at SS, TT and FF. The d
 tmu as its only level, so the timing of tmu is the flat timing and no level budgets are needed.
 Hold at the macro pins takes the buffers planned under Floorplan.
 
-The clock tree is built with a skew bound of 25 ps, 2.5% of the period. Sign-off's clock check holds
-the port registers within 5% of the period or 30 ps of their mean arrival on ASAP7. RTL work goes on
-until the placed slack at SS, with scan flops, clock gates, OCV and uncertainty, is +30 ps or
-better, because the tree adds about 21 ps of skew and layouts of one netlist scatter by about 22 ps.
-Placement repairs setup with a 40 ps margin after it repairs slew and load, since synthesis builds
-some adders as ripple chains that its own estimate passes and placement does not. The one path below
-+30 ps before that repair is the multiply (fraction_l1 to product_l2, +20.9 ps placed in
-grade-trial), whose fix did not fit the power goal (section Pipeline).
+The clock tree is built with a skew bound of 25 ps, 2.5% of the period, and release 2.0 has 24.9 ps
+among its registers at SS (run release-2.0), within the bound by 0.1 ps. Sign-off's clock check
+holds the port registers within 5% of the period or 30 ps of their mean arrival on ASAP7. RTL work
+goes on until the placed slack at SS, with scan flops, clock gates, OCV and uncertainty, is +30 ps
+or better, because the tree adds about 21 ps of skew and layouts of one netlist scatter by about
+22 ps. Placement repairs setup with a 40 ps margin after it repairs slew and load, since synthesis
+builds some adders as ripple chains that its own estimate passes and placement does not. The one
+path below +30 ps before that repair is the multiply (fraction_l1 to product_l2, +20.9 ps placed in
+grade-trial), whose fix did not fit the power goal (section Pipeline). After that repair release 2.0
+placed at +68.2 ps, with its loops at +119.9 to +160.1 ps (``make place-report``, ideal clocks, run
+release-2.0).
 
 Every port is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF. Every data port is registered in the
 port band, so a port path is one flop, a buffer and a short wire. The external delays are those of
@@ -312,9 +315,11 @@ so its buffer tree is planned rather than left to repair. Each entry's data load
 tw_valid, the registered ready and the tail pointer. A beat to buffer 6 or 7, or one offered in the
 first cycle of a core reset, leaves its entry free, so the data loaded then is never written. In
 grade-trial this path had +64.4 ps placed and +29.4 ps after the tree and repair, before the buffer
-number, the core reset and the accept logic left it. cr_ready reaches only the control flops of the
-C read unit, and the 512-bit read-out register loads on a registered enable, so cr_ready has no
-wide fan-out.
+number, the core reset and the accept logic left it. In release 2.0 it is the worst endpoint of the
+block at sign-off, +58.3 ps at SS to u_tile_write.entry_data, and the tile write gate's enable from
+tw_valid has +97.9 ps, the least of any clock gate (run release-2.0). cr_ready reaches only the
+control flops of the C read unit, and the 512-bit read-out register loads on a registered enable,
+so cr_ready has no wide fan-out.
 
 =====================  ==============  ====================
 Ports                  External delay  Left inside
@@ -351,7 +356,16 @@ SLVT cells first. Synthesis builds each loop with 360 ps of margin, so that it l
 about 605 ps and placement keeps the rest for wires and buffers. Every lane's loop must keep +50 ps
 or more at SS with OCV, with no exception on any loop path. The loop did not change from release
 1.3, where it had +271.0 ps or more, so the shorter period alone takes it to about +95 ps. The
-per-lane loop report gives the slack of every lane, and its measured slack replaces this budget.
+per-lane loop report gives the slack of every lane. In release 2.0 it reads, at SS with 5% OCV, no
+exception and sign-off's parasitics (run release-2.0):
+
+==========  =====  ======  ======  ======  ======  ======  =====  ======
+Lane        0      1       2       3       4       5       6      7
+==========  =====  ======  ======  ======  ======  ======  =====  ======
+Slack (ps)  +91.4  +109.9  +107.1  +135.6  +115.8  +125.4  +81.1  +108.2
+==========  =====  ======  ======  ======  ======  ======  =====  ======
+
+The worst loop, lane 6, keeps +81.1 ps against the +50 ps that the grade must keep.
 
 The only crossings are the two reset synchronizers and the four-phase handshake between the ring
 node and the ring registers. The handshake holds address, write flag and data stable while the
@@ -408,7 +422,8 @@ The logic power at the workload, the macros' estimate apart, must stay at or bel
 1.3 drew 18.64 mW at 850 MHz, which is 21.9 mW at 1.0 GHz, so the goal allows about 5% more energy
 for each instruction (11.8 nJ against 11.2 nJ). A register's clock pin costs about 1.1 µW at
 1.0 GHz, so every change records the flops and the power that it adds (Entiat-TMU design review,
-section The 1.0 GHz speed grade).
+section The 1.0 GHz speed grade). Release 2.0 draws 22.38 mW of logic at the workload (run
+release-2.0).
 
 ================================================  ==================================
 Item                                              Figure
@@ -421,12 +436,39 @@ current a rail at 0.7 V                           about 60 mA
 bumps a rail on the core, by position             6 to 12
 drop, release 1.3 at 850 MHz                      VDD 2.51%, VSS 1.97% (release-1.3)
 drop, the 1.3 grid at 1.0 GHz                     2.965% (grade-carry-save)
+logic, release 2.0 at the workload                22.38 mW (release-2.0)
+drop, release 2.0                                 VDD 2.28%, VSS 1.38% (release-2.0)
 ================================================  ==================================
+
+``make power-breakdown`` divides the logic power of release 2.0 at the workload by kind of cell
+(run release-2.0):
+
+==================================  =======
+Kind                                mW
+==================================  =======
+flop clock pins                     6.76
+logic                               5.36
+flop data                           3.93
+clock tree (257 cells)              3.42
+logic repeaters                     1.54
+repair                              0.77
+port buffers                        0.28
+clock gates                         0.14
+hold buffers (1,189 cells)          0.13
+spares                              0.05
+all logic                           22.38
+==================================  =======
+
+By unit the lanes draw 1.54 to 1.61 mW each, 12.55 mW in all, the cells that layout added 4.75 mW,
+the completion unit 1.76 mW, the tile write unit 1.73 mW, the feeder 0.80 mW, the C read unit
+0.31 mW and the sequencer 0.12 mW. Sign-off puts the clock's power at 3.56 mW.
 
 The plan first estimated the drop from a sheet model of the M8 and M9 mesh over the floorplan, with
 the straps of each rail covering 12.5 to 25% of each layer and 25 to 40% over the lanes, and M8 and
 M9 at the 0.40 Ω a square of M7, because the kit gives no figure for them. Sign-off's drop on the
-routed layout, at the measured logic power of the workload, replaces it.
+routed layout, at the measured logic power of the workload, replaces it. In release 2.0 that drop
+is 15.98 mV (2.28%) on VDD and 9.64 mV (1.38%) on VSS, and the worst VDD terminals are those of C1
+and then C0 (run release-2.0).
 
 Spares
 ------
@@ -466,18 +508,19 @@ fronts, where the tile write unit, the C read unit and the ring node sit, four a
 the B macros, and two in each of the A and C channels. In release 2.0 the larger completion fence
 covers one of these grid points, so the grid leaves 29 and there are 54 clusters (55 in release
 1.3). Each is placed at the nearest legal place to its point, clear of taps and macro halos, within
-6 µm, and the placed cells around it are legalized again (they moved 1 µm at most).
+6 µm, and the placed cells around it are legalized again (they moved 1 µm at most). In release 2.0
+the farthest register, u_sequencer.lane_valid, lies 20.87 µm from cluster 27 (run release-2.0).
 
 Every input of a spare gate hangs on the tie cell of its row, and its output stays open. The spare
 flop's D, SI and SE are tied low too. Its clock pin is on the clock net that most of the registers
 nearest to its cluster hang on before the tree is built, so that a fix to those registers finds
 their clock: the lane's gated clock in each lane fence, the gated clocks of the completion, tile
 write, C read and feeder units beside them, ring_clk at the ring node, and the free-running core_clk
-elsewhere. The tree builder then balances the spare flops with the registers around them. The spare
-flops are on no scan chain. The chains are stitched and balanced in placement, before the spares
-go in, and an unused spare only holds 0. A spare flop that a fix takes becomes a non-scan register,
-which the fix's record names; its SI, SE and QN can be joined to a chain in the same metal change if
-the test program needs it.
+elsewhere. In release 2.0, 52 spare flops are on core_clk and 2 on ring_clk. The tree builder then
+balances the spare flops with the registers around them. The spare flops are on no scan chain. The
+chains are stitched and balanced in placement, before the spares go in, and an unused spare only
+holds 0. A spare flop that a fix takes becomes a non-scan register, which the fix's record names;
+its SI, SE and QN can be joined to a chain in the same metal change if the test program needs it.
 
 The spare gates and ties are fixed and may not be touched by repair. The spare flops are fixed but
 stay free for the tree builder, which will not take a sink that it may not touch, and repair finds
@@ -488,7 +531,7 @@ region, clock and whether it is free) to views/tmu_spares.tsv.
 
 The 54 clusters hold 702 cells, about 1.2% of the standard-cell area, which is the usual order for
 a block that may need several small fixes in each unit in its life. They add 0.4 points of
-utilization (58.46% to 58.87% in grade-candidate). In release 1.2 the 55 clusters leaked 0.08 µW
+utilization (58.64% to 59.04% in release-2.0). In release 1.2 the 55 clusters leaked 0.08 µW
 at TT and drew 43 µW at the workload at 850 MHz, nearly all of it the flops' clock pins, and the
 tree's cells for them are counted with the tree (run release-1.2).
 
@@ -554,37 +597,53 @@ checkout to GDS and runs all of these.
 As built
 --------
 
-Release 2.0 is built on new base layers from the RTL under rtl/, and its release run is
-release-2.0. Until that run is recorded, the table gives the figures of the grade's candidate layout
-(run grade-candidate, sign-off's own checks on that layout), and a row that the candidate did not
-measure says so. The outline is frozen at the figures of RTL freeze, and the die area is a limit of
-the specification.
+Release 2.0 is built on new base layers from the RTL under rtl/. The table gives the measured
+figures of its release run release-2.0, sign-off of commit 2401fb6 from a clean clone, with those of
+release-1.3 beside them. The outline is frozen at the figures of RTL freeze, and the die area is a
+limit of the specification.
 
 ======================================  ===================================  ===========================
-Figure                                  Release 2.0 (grade-candidate)        Release 1.3 (release-1.3)
+Figure                                  Release 2.0 (release-2.0)            Release 1.3 (release-1.3)
 ======================================  ===================================  ===========================
 core_clk                                1.0 ns                               1.176 ns
 die                                     113.40 × 169.02 µm                   the same
 core                                    111.24 × 166.86 µm, 1.5 times as     the same
                                         tall as wide
-utilization                             58.87% at placement with the         58.2% at placement with
-                                        spares, 59.63% at global route       the spares, 58.8% routed
-lane fences                             69.5 to 69.8% of own cells           69.3 to 70.1%
+cells at synthesis, placed cells        40,071 with 8,016 flops,             38,687 with 7,767 flops,
+                                        44,899 placed                        42,778 placed
+utilization                             59.04% at placement with the         58.2% at placement with
+                                        spares, 59.87% routed                the spares, 58.8% routed
+lane fences                             69.8 to 70.7% of own cells, 72.0     69.3 to 70.1%
+                                        to 73.0% with added buffers
 completion fence                        70.3% of own cells, 1,004.6 µm²      no figure here
-spare cells                             54 clusters of 13 cells              715 in 55 clusters
-setup slack at SS                       +53.0 ps, in the flow's own timer    +78.2 ps
-hold slack at FF                        +10.6 ps                             +11.3 ps
+spare cells                             702 in 54 clusters                   715 in 55 clusters
+setup slack at SS                       +58.3 ps                             +78.2 ps
+hold slack at FF                        +10.5 ps                             +11.3 ps
+core_clk insertion delay at SS          179.6 ps                             165.6 ps
 router markers                          0                                    0
-cells at synthesis, placed cells        not measured on the candidate        38,687 with 7,767 flops,
-                                                                             42,778 placed
-threshold flavours, scan chains         not measured on the candidate        RVT 92.2%, LVT 6.3%,
-                                                                             SLVT 1.5%, 16 chains of
-                                                                             481 or 482 and 1 of 59
-accumulate loop slack at SS             not measured on the candidate        +271.0 to +319.8 ps
-logic power at the workload             not measured on the candidate        18.64 mW
-static drop                             not measured on the candidate,       VDD 2.51%, VSS 1.97%
-                                        sign-off's grid check passes
+threshold flavours, scan chains         RVT 91.1%, LVT 7.4%, SLVT 1.5%,      RVT 92.2%, LVT 6.3%,
+                                        16 chains of 497 or 498 and 1 of     SLVT 1.5%, 16 chains of
+                                        59                                   481 or 482 and 1 of 59
+accumulate loop slack at SS             +81.1 to +135.6 ps                   +271.0 to +319.8 ps
+logic power at the workload             22.38 mW                             18.64 mW
+power at the workload                   63.63 mW, 41.25 mW of it in the      53.8 mW, 35.2 mW of it in
+                                        macros (estimate)                    the macros (estimate)
+static drop                             VDD 2.28%, VSS 1.38%                 VDD 2.51%, VSS 1.97%
 ======================================  ===================================  ===========================
+
+Every check of sign-off and of the project passed in release-2.0. Equivalence proved all 8,016
+registers and 527 outputs of the released netlist equal to the synthesized one. Against the RTL it
+proved 7,705 registers, and the other 311 compare points, in the completion unit, showed no
+difference in 64 random runs of 20,000 cycles. The bench passed its 16 runs on the RTL and 24 of 24
+gate-level runs on both netlists, from three random starts and from all ones, with 100% of 526
+lines and 222 branches covered. The mutant checks caught 29 of 30 and 19 of 20. The bench misses
+the two survivors, a lane gate's enable stuck at 1 and rd_valid stuck at 1 into b_rd_en, and
+``make gate-check`` catches both through the faults lane3_gate_open and b0_read_idle. DRC judged
+no marker, the draw holds 34,488 stock markers in 13 rules with none of M8.S.8 or M9.S.8, and LVS
+is clean.
+
+The weak points are these. The register skew of 24.9 ps is 0.1 ps inside its bound, the worst loop
+keeps +81.1 ps where release 1.3 kept +271.0 ps, and logic power is 0.62 mW under its goal.
 
 Release 2.0 changes the RTL of release 1.3 in four places: STATUS.dropped is in the RTL on the ring
 registers' gated clock, the completion unit has a seventh stage, the lanes load their result from
