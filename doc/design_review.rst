@@ -276,10 +276,12 @@ run passed.
      - medium (budget)
      - RTL work goes on until placed slack at SS is +30 ps or better.
      - the placed timing report at SS with scan flops, clock gates, OCV and uncertainty
-     - closed by the placement repair: placement repairs setup with a 40 ps margin, and
-       release-2.0 placed at +68.2 ps at SS after it (make place-report) and signed off at +58.3 ps.
-       The multiply (fraction_l1 to product_l2) stays at +20.9 ps placed before that repair
-       (grade-trial), since its fix broke the power goal (SG1)
+     - open as written: the placement stage repairs setup with a 40 ps margin, and release-2.0
+       placed at +68.2 ps at SS after it (make place-report) and signed off at +58.3 ps. Before that
+       repair the released netlist placed at −4.6 ps on the multiply (fraction_l1 to product_l2)
+       and +0.1 ps on tw_valid into the sequencer (run release-norepair). The multiply's RTL fix
+       broke the power goal (SG1), so the closing rests on the repair's sizing, which the power
+       and area goals absorbed
    * - SG5
      - The accumulate loop, unchanged, falls from +271 ps to about +95 ps. The static drop, scaled
        by the clock, reaches about 3.0% at the power goal.

@@ -301,11 +301,13 @@ holds the port registers within 5% of the period or 30 ps of their mean arrival 
 goes on until the placed slack at SS, with scan flops, clock gates, OCV and uncertainty, is +30 ps
 or better, because the tree adds about 21 ps of skew and layouts of one netlist scatter by about
 22 ps. Placement repairs setup with a 40 ps margin after it repairs slew and load, since synthesis
-builds some adders as ripple chains that its own estimate passes and placement does not. The one
-path below +30 ps before that repair is the multiply (fraction_l1 to product_l2, +20.9 ps placed in
-grade-trial), whose fix did not fit the power goal (section Pipeline). After that repair release 2.0
-placed at +68.2 ps, with its loops at +119.9 to +160.1 ps (``make place-report``, ideal clocks, run
-release-2.0).
+builds some adders as ripple chains that its own estimate passes and placement does not. Before
+that repair the released netlist places at −4.6 ps on the multiply (fraction_l1 to product_l2) and
++0.1 ps on tw_valid into the sequencer (run release-norepair), so the +30 ps rule holds only after
+the repair. The multiply's fix did not fit the power goal (section Pipeline), and synthesis, which
+builds the loops to a 360 ps margin, relaxes the other paths by its own estimate. After the repair
+release 2.0 placed at +68.2 ps, with its loops at +119.9 to +160.1 ps (``make place-report``, ideal
+clocks, run release-2.0).
 
 Every port is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF. Every data port is registered in the
 port band, so a port path is one flop, a buffer and a short wire. The external delays are those of

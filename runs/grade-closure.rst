@@ -145,5 +145,18 @@ Sign-off's slack, clocks, power, ir, grid, macros, placement and routing checks 
 electrical failed on the two port buffers above. The completion fence grew with its new stage and
 now covers one grid site of the spare clusters, so the base has 54 clusters.
 
+The loop margin and the released netlist
+----------------------------------------
+
+A first build of the candidate on the main line, at synthesis's loop margin of 295 ps, routed with
+its worst loop at +60.1 ps (lane 2) by the flow's own parasitics, 10 ps above the +50 ps that the
+grade must keep. At a margin of 360 ps placement put the loops at +119.9 to +160.1 ps against
++100.8 to +136.9 ps, for 0.2% more of the core, and the routed worst loop rose to +70.7 ps by the
+same parasitics (+81.1 ps on sign-off's, run release-2.0). The release keeps 360 ps. Synthesis then
+relaxes the other paths by its own estimate: the released netlist, placed without the placement
+stage's repair (run release-norepair), gave −4.6 ps on the multiply (two endpoints below zero, −6.9 ps in all), +0.1 ps on
+tw_valid into the sequencer's waits and +15.7 ps on tw_valid into the staging data, and the
+repair took the same placement to +68.2 ps.
+
 What was not run: sign-off's function, equivalence, crossing, DRC, LVS and fault checks ran only
 in the release run, and the carry-save layout had no routing, DRC or LVS check.

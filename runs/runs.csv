@@ -40,3 +40,4 @@ grade-trial,global route,43.0,0,10.1,0,,,,grade-closure.rst
 grade-kept,placement,20.1,0,,,,,,grade-closure.rst
 grade-carry-save,signoff partial,49.2,0,11.1,,,,23.10,grade-closure.rst
 grade-candidate,signoff partial,61.7,0,10.4,0,,6604.5,22.36,grade-closure.rst
+release-norepair,placement without repair,-4.6,-6.9,,,,,,grade-closure.rst
