@@ -611,7 +611,7 @@ core_clk                                1.0 ns                               1.1
 die                                     113.40 × 169.02 µm                   the same
 core                                    111.24 × 166.86 µm, 1.5 times as     the same
                                         tall as wide
-cells at synthesis, placed cells        40,071 with 8,016 flops,             38,687 with 7,767 flops,
+cells at synthesis, placed cells        40,071 with 8,016 flops,             38,681 with 7,767 flops,
                                         44,899 placed                        42,778 placed
 utilization                             59.04% at placement with the         58.2% at placement with
                                         spares, 59.87% routed                the spares, 58.8% routed
