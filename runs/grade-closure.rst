@@ -71,6 +71,13 @@ reduced to a sum and a carry row at    +20.9 ps                      lane, 263 �
 L1, added at L2                                                      0.5 mW or more
 =====================================  ============================  =============  ===============
 
+Against release-1.3's power check scaled by the clock to 1.0 GHz, run release-2.0's completion unit
+draws 0.32 mW more (1.76 against 1.43 mW, 0.25 mW of it at the new registers' clock pins), the eight
+lanes 0.06 mW less (12.55 against 12.61 mW) and the tile write port the same (1.73 mW). The
+completion unit's fence grew from 848.7 to 1,004.6 µm² at its 70% density, about 110 µm² of cells
+for the stage. The layout's own additions cost no cells: the narrow macros' straps take M5 tracks
+over the A and C macros only, and the placement stage's repair moved the Vt mix toward RVT.
+
 The carry-save multiply (run grade-carry-save) placed its L2 add at +14.9 to +60.4 ps over three
 syntheses, but a fourth built that add as a ripple chain of full adders that its estimate passed
 and placement put at −51.0 ps. It took the lane fences to 74.9% of their own cells and
