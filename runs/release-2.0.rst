@@ -34,8 +34,8 @@ the locked limits, with an empty build folder and the flow at its pinned 4 threa
 ``signoff run signoff/tmu.toml --release -j 8 --out build/signoff/tmu-release`` in the same clone.
 The routed DEF of the clone (sha256 d6e78358...) equals that of the development build, on which the
 extra DRC draws and the drills ran. CI (``.ci/run`` with an empty HOME, from a fresh clone) passed on
-commit 7a73a1e, whose design, flow and constraints are those of the release but for the loop margin
-of synthesis, in 32.5 minutes.
+commit 395a887, whose code is that of the release commit, in 30.9 minutes, and earlier on commit
+7a73a1e in 32.5 minutes, both on a machine busy with other runs.
 
 ::
 
@@ -285,4 +285,4 @@ Still listed
 * The timing models put the port budgets against the clock at the block's pin, so the core must add
   the block's insertion delay, now about as large as the 176 ps that each port path lost
   (doc/integration.rst).
-* CI took 32.5 minutes on a machine busy with other runs, over its 20-minute aim.
+* CI took 30.9 minutes on a machine busy with other runs, over its 20-minute aim.
