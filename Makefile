@@ -278,13 +278,36 @@ $(WORKLOAD_VCD): $(WORKLOAD_DIR)/inputs.sha256
 	@rm -f $(WORKLOAD_DIR)/workload.vcd
 
 # continuous integration: function checks, the flow through placement and its checks
-# CI builds no abstract, so the pin check reads the committed one.
+# Three lines of work run side by side, each in its own order: the function checks
+# on CI_JOBS cores, the flow on its pinned THREADS, and the short simulations. The
+# flow's line runs in one make of its own because the equivalence check picks its
+# netlist when it starts. CI builds no abstract, so the pin check reads the
+# committed one.
 CI_OUT = $(BUILD)/signoff-ci
+CI_JOBS = 8
+FUNCTION_JOBS = $(THREADS)
 
-.PHONY: ci model-test function
-ci: model-test function gate-check place equiv early floorplan-check floorplan-check-bad xsim xsim-bad
-	@$(MAKE) --no-print-directory pin-check pin-check-bad PIN_LEF=views/$(TOP).lef
+.PHONY: ci ci-function ci-layout ci-simulation model-test function
+ci:
+	@$(MAKE) --no-print-directory ci-function & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout & layout=$$!; \
+	$(MAKE) --no-print-directory ci-simulation & simulation=$$!; \
+	failed=""; \
+	wait $$function || failed="$$failed function"; \
+	wait $$layout || failed="$$failed layout"; \
+	wait $$simulation || failed="$$failed simulation"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi
 	@echo "ci: PASS"
+
+ci-function:
+	@$(MAKE) --no-print-directory function FUNCTION_JOBS=$(CI_JOBS)
+
+ci-layout:
+	@$(MAKE) --no-print-directory place equiv early floorplan-check floorplan-check-bad
+	@$(MAKE) --no-print-directory pin-check pin-check-bad PIN_LEF=views/$(TOP).lef
+
+ci-simulation:
+	@$(MAKE) --no-print-directory model-test gate-check xsim xsim-bad
 
 model-test:
 	@echo "model-test: reference model self-test"
@@ -292,7 +315,7 @@ model-test:
 
 function:
 	@echo "function: signoff checks lock, design, bench, coverage and mutants into $(CI_OUT)"
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	signoff run signoff/$(TOP).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 clean:
 	@echo "clean: removing $(BUILD)/$(TOP), $(BENCH_OUT)"
