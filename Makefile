@@ -284,7 +284,7 @@ $(WORKLOAD_VCD): $(WORKLOAD_DIR)/inputs.sha256
 # netlist when it starts. CI builds no abstract, so the pin check reads the
 # committed one.
 CI_OUT = $(BUILD)/signoff-ci
-CI_JOBS = 8
+CI_JOBS = 10
 FUNCTION_JOBS = $(THREADS)
 
 .PHONY: ci ci-function ci-layout ci-simulation model-test function
