@@ -307,4 +307,6 @@ Still listed
   (doc/integration.rst).
 * 22 windows that hold standard cells were reached by none of the 27 DRC draws and are not
   DRC-checked.
-* CI took 30.9 minutes on a machine busy with other runs, over its 20-minute aim.
+* CI took 30.9 minutes on a machine busy with other runs, over its 20-minute aim. The ci target
+  has since been changed to run its lines side by side, which took 10.1 minutes from a fresh clone
+  (runs/ci-time.rst).
