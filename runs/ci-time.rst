@@ -32,14 +32,15 @@ bench and coverage builds had finished. At 10 the mutant draw starts beside them
 Run ci-parallel-10, ``CI=true bash .ci/run`` with an empty HOME from a fresh clone of commit
 8348b07 on an otherwise idle machine::
 
-      8 s  model-test, gate-check, xsim, xsim-bad
+     26 s  model-test, gate-check, xsim, xsim-bad
     337 s  flow line: through placement, equivalence, early sign-off, floorplan and pin checks
     484 s  bench and coverage
     605 s  mutants
     606 s  ci: PASS
 
-CI now takes about 10 minutes. The function line uses up to 12 cores while all three builds run
-and the flow 4 more for its first 5 minutes, so for that time the machine's 15 cores are slightly
-oversubscribed. The checks and their results are those of the serial target, and sign-off's
+The same run on commit c80af26 (run ci-head), with one core busy beside it, took 489 s: the flow
+line 4.7 minutes, bench and coverage 6.3 and mutants 8.1. CI now takes 8 to 10 minutes. The
+function line uses up to 12 cores while all three builds run and the flow 4 more for its first
+5 minutes, so for that time the machine's 15 cores are slightly oversubscribed. The checks and their results are those of the serial target, and sign-off's
 figures from the function line (coverage, mutant survivors 7 and 109, retire interval 512) were
 the same in every run.

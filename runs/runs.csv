@@ -47,3 +47,4 @@ ci-serial,ci,,,,,,,,ci-time.rst
 ci-function-10,ci,,,,,,,,ci-time.rst
 ci-parallel-8,ci,,,,,,,,ci-time.rst
 ci-parallel-10,ci,,,,,,,,ci-time.rst
+ci-head,ci,,,,,,,,ci-time.rst
