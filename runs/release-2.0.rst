@@ -91,7 +91,7 @@ routed utilization                              ≤ 62%            58.78%       
 each lane fence's own cells, routed             ≤ 71%            69.3 to 70.1%        69.8 to 70.7%
 spare clusters, reach                           22 µm            55, 22 µm (base)     54, 20.87 µm
 router markers                                  0                0 (68 on the base)   0
-DRC windows reached by the draws                every cell's     152 of 204 (19)      157 of 204 (27)
+DRC windows reached by the draws                every cell's     152 of 204 (19)      167 of 204 (46)
 retire interval                                 ≤ 520 cycles     512                  512
 register skew, core_clk, SS                     25 ps            20.6 ps              24.9 ps
 insertion at the registers, core_clk, SS        none             165.6 ps             179.6 ps
@@ -256,33 +256,35 @@ DRC draws
 
 Sign-off's DRC check runs the deck on 41 of the die's 204 windows of a 12 by 17 grid (9.45 by
 9.94 µm each) and does not name them. Beside the release run's draw, ``signoff run signoff/tmu.toml
---only drc --seed N`` ran on the same layout (the development build's DEF, equal to the release's)
-for seeds 2 to 15 and 28 to 39, 26 draws, each with 0 judged markers and none with an M8.S.8 or
-M9.S.8 marker. ``scripts/drc_windows.py`` found the windows that each draw clipped. The 27 draws
-reached 157 windows. 22 windows that hold standard cells were never drawn: 10,0 5,1 10,1 3,2 10,2
-7,4 8,4 7,12 8,12 7,13 8,13 9,13 11,13 7,14 10,14 3,15 4,15 7,15 9,15 10,15 11,15 4,16 (column and
-row from the south-west corner). Most lie east of the lane columns above B0 and beside the A
-macros, where the draws seldom fall, as they did on 1.3. 25 more hold no standard cell. Seeds 16, 17
-and 40 to 43 were stopped unfinished to land the release. The map, by draws that reached each
-window (9 for nine or more)::
+--only drc --seed N -j 2`` ran on the same layout (the development build's DEF, equal to the
+release's) for seeds 2 to 46, 45 draws, each with 0 judged markers and none with an M8.S.8 or
+M9.S.8 marker. ``scripts/drc_windows.py`` found the windows that each draw clipped. The 46 draws
+reached 167 windows. 17 windows that hold standard cells were never drawn: 10,0 10,1 3,2 10,2 7,4
+7,12 8,12 7,13 9,13 11,13 7,14 3,15 4,15 7,15 9,15 10,15 11,15 (column and row from the south-west
+corner). Most lie east of the lane columns, above B0 and below B1, and the others beside the A
+and C macros, where the draws seldom fall, as they did on 1.3. 20 more hold no standard cell. The first 27
+draws (the release's and seeds 2 to 15 and 28 to 39) had reached 157 windows and left 22 cell
+windows, and the last 19 added 10 windows, 5 of them with cells (5,1 8,4 8,13 10,14 4,16), so more
+draws of the same command would add few. The map, by draws that reached each window (9 for nine or
+more)::
 
-    16 2541.191.111
-    15 995..59.1...
-    14 9931144.1...
-    13 9644515.....
-    12 9999925....1
-    11 999995941...
-    10 999999949..1
-     9 5999999861..
-     8 999999957...
-     7 566999995...
-     6 4999977921.2
-     5 239695631.1.
-     4 7799999..1..
-     3 9696699392.1
-     2 926.489799.1
-     1 74523.6999.1
-     0 1436828899.1
+    16 29811291.111
+    15 997..69.1...
+    14 9971269.1.1.
+    13 9977829.1.1.
+    12 9999999....1
+    11 99999995511.
+    10 999999999..1
+     9 99999999911.
+     8 9999999891..
+     7 999999999...
+     6 5999999981.2
+     5 679999942.1.
+     4 9999999.11..
+     3 9999999996.1
+     2 949.699999.1
+     1 9586669999.2
+     0 2899949999.3
 
 Still listed
 ------------
@@ -305,7 +307,7 @@ Still listed
 * The timing models put the port budgets against the clock at the block's pin, so the core must add
   the block's insertion delay, now about as large as the 176 ps that each port path lost
   (doc/integration.rst).
-* 22 windows that hold standard cells were reached by none of the 27 DRC draws and are not
+* 17 windows that hold standard cells were reached by none of the 46 DRC draws and are not
   DRC-checked.
 * CI took 30.9 minutes on a machine busy with other runs, over its 20-minute aim. The ci target
   has since been changed to run its lines side by side, which took 10.1 minutes from a fresh clone

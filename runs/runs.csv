@@ -42,6 +42,7 @@ grade-carry-save,signoff partial,49.2,0,11.1,,,,23.10,grade-closure.rst
 grade-candidate,signoff partial,61.7,0,10.4,0,,6604.5,22.36,grade-closure.rst
 release-norepair,placement without repair,-4.6,-6.9,,,,,,grade-closure.rst
 drc-draws-2.0,drc seeds 2 to 15 and 28 to 39,,,,,0,,,release-2.0.rst
+drc-draws-2.0-more,drc seeds 16 to 27 and 40 to 46,,,,,0,,,release-2.0.rst
 release-2.0,release,58.3,0,10.5,0,0,6645.6,22.38,release-2.0.rst
 ci-serial,ci,,,,,,,,ci-time.rst
 ci-function-10,ci,,,,,,,,ci-time.rst
