@@ -44,3 +44,7 @@ function line uses up to 12 cores while all three builds run and the flow 4 more
 5 minutes, so for that time the machine's 15 cores are slightly oversubscribed. The checks and their results are those of the serial target, and sign-off's
 figures from the function line (coverage, mutant survivors 7 and 109, retire interval 512) were
 the same in every run.
+
+A failed line still fails CI. With ``make ci CI_JOBS=bad`` sign-off refused the core count at once,
+the other two lines ran to their end and passed, and the target closed with ``ci: FAIL: function``
+and a non-zero exit.
