@@ -102,7 +102,7 @@ figure = "retire_overhead_cycles"
 value = "bench_retire_interval - 4096 / bench_lanes"
 max = 8
 
-# outline fixed at RTL freeze, 113.40 x 169.02 um at 56% starting utilization
+# compact outline, 10% under the 19,167 um2 of the outline frozen at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 19167
+max = 17250
