@@ -359,10 +359,10 @@ integrator-read-bad: $(VIEW_FILES:%=$(HANDOFF_DIR)/%)
 	  || { echo "integrator-read-bad: FAIL, the read failed for another reason"; exit 1; }
 	@echo "integrator-read-bad: PASS, the read failed the moved pin, as it must"
 
-# signal pins of the abstract against those of release 1.3
+# signal pins of the abstract against those of release 2.0, by name, edge and order
 # The target builds nothing, so CI can point PIN_LEF at the committed abstract.
 PIN_LEF = $(HANDOFF_DIR)/$(TOP).lef
-PIN_REFERENCE = tests/cases/pins_release_1.3.tsv
+PIN_REFERENCE = tests/cases/pins_release_2.0.tsv
 PIN_BAD_DIR = $(BUILD)/$(TOP)/pin_check
 
 .PHONY: pin-check pin-check-bad
@@ -379,7 +379,7 @@ pin-check-bad:
 	@if scripts/pin_check.py $(PIN_BAD_DIR)/moved_pin.lef $(PIN_REFERENCE) > $(PIN_BAD_DIR)/moved_pin.log; then \
 	  cat $(PIN_BAD_DIR)/moved_pin.log; echo "pin-check-bad: FAIL, the check passed the moved pin"; exit 1; fi
 	@grep '^pin_check: FAIL' $(PIN_BAD_DIR)/moved_pin.log
-	@grep -q '^pin_check: FAIL op_valid is on M4 at' $(PIN_BAD_DIR)/moved_pin.log \
+	@grep -q '^pin_check: FAIL west edge order: op_valid is index' $(PIN_BAD_DIR)/moved_pin.log \
 	  || { echo "pin-check-bad: FAIL, the check failed for another reason"; exit 1; }
 	@echo "pin-check-bad: PASS, the check failed the moved pin, as it must"
 

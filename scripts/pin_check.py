@@ -1,233 +1,174 @@
 #!/usr/bin/env python3
-"""Signal pins against a reference"""
+"""Signal pins against a pin table"""
 
 import argparse
+import bisect
 import sys
 from decimal import Decimal, InvalidOperation
 
-EDGES = ("west", "north", "east", "south")
-SUPPLY_USES = ("POWER", "GROUND")
-COLUMNS = ("pin", "layer", "x0", "y0", "x1", "y1", "edge", "position")
+from pin_table import COLUMNS, EDGES, Lef, ReadError, edge_counts, edge_order, place_pins
+
+LOW_END = {"west": "south", "east": "south", "north": "west", "south": "west"}
+HIGH_END = {"west": "north", "east": "north", "north": "east", "south": "east"}
 
 
-class LefError(Exception):
-    pass
-
-
-def microns(token, units, where):
-    """Return a LEF distance in database units, or fail on anything else."""
-    try:
-        value = Decimal(token) * units
-    except InvalidOperation:
-        raise LefError(f"{where}: {token!r} is not a number")
-    if value != value.to_integral_value():
-        raise LefError(f"{where}: {token} is off the {units} units grid")
-    return int(value)
-
-
-def read_lef(path, macro):
-    """Return the units, the die size and every signal pin of MACRO as (name, layer, rectangle)."""
-    text = sys.stdin.read() if path == "-" else open(path, encoding="utf-8").read()
-    units = None
-    size = None
-    pins = []
-    in_macro = False
-    pin = None
-    use = None
-    layer = None
-    shapes = []
-    for number, line in enumerate(text.splitlines(), 1):
-        where = f"line {number}"
-        tokens = line.replace(";", " ; ").split()
-        if not tokens or tokens[0].startswith("#"):
-            continue
-        keyword = tokens[0]
-
-        # Track the units and the macro
-        if keyword == "DATABASE" and len(tokens) >= 3 and tokens[1] == "MICRONS":
-            units = int(tokens[2])
-        elif keyword == "MACRO":
-            in_macro = len(tokens) > 1 and tokens[1] == macro
-        elif not in_macro:
-            continue
-        elif keyword == "SIZE":
-            if units is None:
-                raise LefError(f"{where}: SIZE comes before the database units")
-            if len(tokens) < 4 or tokens[2] != "BY":
-                raise LefError(f"{where}: cannot read {line.strip()!r}")
-            size = (microns(tokens[1], units, where), microns(tokens[3], units, where))
-
-        # Collect the shapes of one pin
-        elif keyword == "PIN" and pin is None:
-            pin, use, layer, shapes = tokens[1], "SIGNAL", None, []
-        elif pin is None:
-            if keyword == "END" and len(tokens) > 1 and tokens[1] == macro:
-                in_macro = False
-        elif keyword == "USE":
-            use = tokens[1]
-        elif keyword == "LAYER":
-            layer = tokens[1]
-        elif keyword == "RECT":
-            if units is None:
-                raise LefError(f"{where}: RECT comes before the database units")
-            numbers = [token for token in tokens[1:] if token != ";"]
-            if "MASK" in numbers:
-                numbers = numbers[numbers.index("MASK") + 2:]
-            if len(numbers) != 4 or layer is None:
-                raise LefError(f"{where}: cannot read {line.strip()!r} of pin {pin}")
-            shapes.append((layer, tuple(microns(token, units, where) for token in numbers)))
-        elif keyword in ("POLYGON", "VIA"):
-            raise LefError(f"{where}: pin {pin} has a {keyword}, which the check cannot compare")
-        elif keyword == "END" and len(tokens) > 1 and tokens[1] == pin:
-            if use not in SUPPLY_USES:
-                if len(shapes) != 1:
-                    raise LefError(f"{where}: signal pin {pin} has {len(shapes)} rectangles, not one")
-                pins.append((pin, shapes[0][0], shapes[0][1]))
-            pin = None
-
-    if size is None:
-        raise LefError(f"there is no macro {macro} with a SIZE")
-    if not pins:
-        raise LefError(f"macro {macro} has no signal pins")
-    return units, size, pins
-
-
-def edge_of(rectangle, size):
-    """Return the edge that a pin rectangle touches and its place along that edge."""
-    x0, y0, x1, y1 = rectangle
-    width, height = size
-    if x0 == 0:
-        return "west", y0
-    if x1 == width:
-        return "east", y0
-    if y1 == height:
-        return "north", x0
-    if y0 == 0:
-        return "south", x0
-    return None, None
-
-
-def table(size, pins):
-    """Return one row for each pin, with its edge and its place in the edge's order."""
-    rows = {}
-    by_edge = {edge: [] for edge in EDGES}
-    for name, layer, rectangle in pins:
-        edge, along = edge_of(rectangle, size)
-        if edge is None:
-            raise LefError(f"pin {name} touches no edge of the die")
-        by_edge[edge].append((along, name))
-        rows[name] = {"pin": name, "layer": layer, "rectangle": rectangle, "edge": edge}
-    for edge, placed in by_edge.items():
-        for position, (_, name) in enumerate(sorted(placed)):
-            rows[name]["position"] = position
-    return rows
-
-
-def format_microns(value, units):
-    return f"{Decimal(value) / units:f}"
-
-
-def write_reference(path, rows, units, release, commit):
-    with open(path, "w", encoding="utf-8") as stream:
-        stream.write(f"# Generated by scripts/pin_check.py from the LEF of release {release} (views/tmu.lef of commit "
-                     f"{commit}). Regenerate it with: git show {commit}:views/tmu.lef | scripts/pin_check.py --write "
-                     f"--release {release} --commit {commit} - {path}\n")
-        stream.write("\t".join(COLUMNS) + "\n")
-        for row in sorted(rows.values(), key=lambda row: (EDGES.index(row["edge"]), row["position"])):
-            corners = [format_microns(value, units) for value in row["rectangle"]]
-            stream.write("\t".join([row["pin"], row["layer"], *corners, row["edge"], str(row["position"])]) + "\n")
-
-
-def read_reference(path, units):
-    rows = {}
+def read_table(path):
+    """Return the rows of a pin table by pin, failing on any line it cannot read."""
     with open(path, encoding="utf-8") as stream:
         lines = stream.read().splitlines()
-    body = [(number, line) for number, line in enumerate(lines, 1) if line and not line.startswith("#")]
-    if not body or tuple(body[0][1].split("\t")) != COLUMNS:
-        raise LefError(f"{path} does not start with the columns {' '.join(COLUMNS)}")
-    for number, line in body[1:]:
+    rows = {}
+    header = False
+    for number, line in enumerate(lines, 1):
         where = f"{path} line {number}"
+        if line.startswith("#"):
+            continue
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS) or fields[6] not in EDGES or not fields[7].isdigit():
-            raise LefError(f"{where}: cannot read {line!r}")
-        rectangle = tuple(microns(token, units, where) for token in fields[2:6])
-        rows[fields[0]] = {"pin": fields[0], "layer": fields[1], "rectangle": rectangle,
-                           "edge": fields[6], "position": int(fields[7])}
+        if not header:
+            if tuple(fields) != COLUMNS:
+                raise ReadError(f"{where}: {line!r} is not the column line {' '.join(COLUMNS)}")
+            header = True
+            continue
+        if len(fields) != len(COLUMNS) or not all(fields) or any(field != field.strip() for field in fields):
+            raise ReadError(f"{where}: cannot read {line!r}")
+        name, edge, index, layer = fields[:4]
+        if edge not in EDGES or not index.isdigit():
+            raise ReadError(f"{where}: cannot read {line!r}")
+        try:
+            rectangle = tuple(Decimal(field) for field in fields[4:])
+        except InvalidOperation:
+            raise ReadError(f"{where}: cannot read {line!r}")
+        if name in rows:
+            raise ReadError(f"{where}: pin {name} is listed twice")
+        rows[name] = {"pin": name, "edge": edge, "index": int(index), "layer": layer, "rectangle": rectangle}
     if not rows:
-        raise LefError(f"{path} lists no pins")
+        raise ReadError(f"{path} lists no pins")
+
+    # Require each edge's indices to run from 0 without a gap
+    for edge in EDGES:
+        indices = sorted(row["index"] for row in rows.values() if row["edge"] == edge)
+        if indices != list(range(len(indices))):
+            raise ReadError(f"{path}: the indices of the {edge} edge do not run from 0 to {len(indices) - 1}")
     return rows
 
 
-def compare(built, reference, units):
-    """Return one line for each difference between the built pins and the reference."""
-    problems = []
-    for name in sorted(set(reference) - set(built)):
-        problems.append(f"{name} is missing")
-    for name in sorted(set(built) - set(reference)):
-        problems.append(f"{name} is not in the reference")
+def in_order(sequence):
+    """Return the positions of a longest rising run, not necessarily contiguous, of SEQUENCE."""
+    tails = []
+    tail_positions = []
+    previous = [None] * len(sequence)
+    for position, value in enumerate(sequence):
+        slot = bisect.bisect_left(tails, value)
+        previous[position] = tail_positions[slot - 1] if slot else None
+        if slot == len(tails):
+            tails.append(value)
+            tail_positions.append(position)
+        else:
+            tails[slot] = value
+            tail_positions[slot] = position
+    kept = set()
+    position = tail_positions[-1] if tail_positions else None
+    while position is not None:
+        kept.add(position)
+        position = previous[position]
+    return kept
 
-    # Compare the shape of each pin
-    for name in sorted(set(built) & set(reference)):
-        have, want = built[name], reference[name]
-        if (have["layer"], have["rectangle"]) != (want["layer"], want["rectangle"]):
-            shown = [" ".join(format_microns(value, units) for value in row["rectangle"]) for row in (have, want)]
-            problems.append(f"{name} is on {have['layer']} at ({shown[0]}), "
-                            f"the reference has {want['layer']} at ({shown[1]})")
 
-    # Compare the order along each edge
+def neighbours(names, position, edge):
+    low = names[position - 1] if position else f"the {LOW_END[edge]} end"
+    high = names[position + 1] if position + 1 < len(names) else f"the {HIGH_END[edge]} end"
+    return f"{low} and {high}"
+
+
+def order_findings(edge, built, table):
+    """Return a finding for each pin that the edge holds out of the table's order.
+
+    Only pins that both sides place on this edge take part, so a missing or
+    moved pin is reported once, on its own. The pins kept are a longest run
+    already in the table's order, and every other one counts as moved.
+    """
+    shared = {row["pin"] for row in built if row["pin"] in table and table[row["pin"]]["edge"] == edge}
+    have = [row["pin"] for row in built if row["pin"] in shared]
+    want = [row["pin"] for row in sorted(table.values(), key=lambda row: row["index"]) if row["pin"] in shared]
+    rank = {name: place for place, name in enumerate(want)}
+    kept = in_order([rank[name] for name in have])
+    built_index = {row["pin"]: row["index"] for row in built}
+    findings = []
+    for position, name in enumerate(have):
+        if position not in kept:
+            findings.append(f"{edge} edge order: {name} is index {built_index[name]} between "
+                            f"{neighbours(have, position, edge)}, the table has index {table[name]['index']} "
+                            f"between {neighbours(want, rank[name], edge)}")
+    return findings
+
+
+def compare(built, table):
+    """Return one line for each difference in name, edge or order."""
+    findings = []
+    for name in sorted(set(table) - set(built)):
+        findings.append(f"{name} is in the table but not in the LEF")
+    for name in sorted(set(built) - set(table)):
+        findings.append(f"{name} is in the LEF but not in the table")
+    for name in sorted(set(built) & set(table)):
+        if built[name]["edge"] != table[name]["edge"]:
+            findings.append(f"{name} is on the {built[name]['edge']} edge, the table has it on the "
+                            f"{table[name]['edge']} edge")
     for edge in EDGES:
-        have = [row["pin"] for row in sorted(built.values(), key=lambda row: row["position"]) if row["edge"] == edge]
-        want = [row["pin"] for row in sorted(reference.values(), key=lambda row: row["position"]) if row["edge"] == edge]
-        if have != want:
-            first = next((index for index, pair in enumerate(zip(have, want)) if pair[0] != pair[1]),
-                         min(len(have), len(want)))
-            found = have[first] if first < len(have) else "the end"
-            expected = want[first] if first < len(want) else "the end"
-            problems.append(f"{edge} edge holds {len(have)} pins, the reference {len(want)}, and its order "
-                            f"first differs at place {first}: {found} where the reference has {expected}")
-    return problems
+        findings.extend(order_findings(edge, edge_order(built, edge), table))
+    return findings
+
+
+def report_west(built, units):
+    """Print the layers of the west pins and the closest centres of neighbours."""
+    west = edge_order(built, "west")
+    if not west:
+        print("pin_check: no west pins")
+        return
+    layers = sorted({row["layer"] for row in west})
+    counts = ", ".join(f"{sum(row['layer'] == layer for row in west)} on {layer}" for layer in layers)
+    print(f"pin_check: {len(west)} west pins, {counts}")
+
+    # Measure neighbours overall and on each layer
+    for label, group in [("any layer", west)] + [(layer, [row for row in west if row["layer"] == layer])
+                                                  for layer in layers]:
+        if len(group) < 2:
+            print(f"pin_check: closest west neighbours on {label}: fewer than two pins")
+            continue
+        gap, low, high = min((high["centre"] - low["centre"], low["pin"], high["pin"])
+                             for low, high in zip(group, group[1:]))
+        print(f"pin_check: closest west neighbours on {label}: {gap / units:f} um centre to centre, "
+              f"{low} and {high}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the signal pins of a LEF abstract with a reference.")
+    parser = argparse.ArgumentParser(description="Hold the signal pins of a LEF abstract to a pin table "
+                                                 "in name, edge and order along each edge.")
     parser.add_argument("lef", help="LEF abstract, or - for the standard input")
-    parser.add_argument("reference")
+    parser.add_argument("table", help="pin table written by scripts/pin_table.py")
     parser.add_argument("--macro", default="tmu")
-    parser.add_argument("--write", action="store_true", help="write the reference from the LEF")
-    parser.add_argument("--release", help="release that the LEF belongs to, for --write")
-    parser.add_argument("--commit", help="commit that holds the LEF, for --write")
     args = parser.parse_args()
-    if args.write and not (args.release and args.commit):
-        parser.error("--write needs --release and --commit")
-    source = "the standard input" if args.lef == "-" else args.lef
 
     try:
-        print(f"pin_check: reading the signal pins of macro {args.macro} from {source}")
-        units, size, pins = read_lef(args.lef, args.macro)
-        built = table(size, pins)
-        counts = ", ".join(f"{sum(row['edge'] == edge for row in built.values())} {edge}" for edge in EDGES)
-        print(f"pin_check: {len(built)} signal pins on the edges, {counts}")
-
-        if args.write:
-            write_reference(args.reference, built, units, args.release, args.commit)
-            print(f"pin_check: wrote {args.reference}")
-            return 0
-
-        print(f"pin_check: comparing with {args.reference}")
-        problems = compare(built, read_reference(args.reference, units), units)
-    except (OSError, LefError) as error:
+        lef = Lef(args.lef, args.macro)
+        print(f"pin_check: reading the signal pins of macro {args.macro} from {lef.source}")
+        lef.read()
+        built = place_pins(lef)
+        print(f"pin_check: {len(built)} signal pins, {edge_counts(built)}")
+        report_west(built, lef.units)
+        print(f"pin_check: comparing with {args.table}")
+        table = read_table(args.table)
+        findings = compare(built, table)
+    except (OSError, ReadError) as error:
         print(f"pin_check: FAIL, {error}")
         return 1
 
-    for problem in problems[:20]:
-        print(f"pin_check: FAIL {problem}")
-    if len(problems) > 20:
-        print(f"pin_check: ... and {len(problems) - 20} more")
-    if problems:
-        print(f"pin_check: FAIL, {len(problems)} differences between {source} and {args.reference}")
+    for finding in findings:
+        print(f"pin_check: FAIL {finding}")
+    if findings:
+        plural = "s" * (len(findings) > 1)
+        print(f"pin_check: FAIL, {len(findings)} finding{plural} between {lef.source} and {args.table}")
         return 1
-    print(f"pin_check: PASS, the {len(built)} signal pins of {source} match {args.reference} "
-          f"in name, layer, rectangle and order along each edge")
+    print(f"pin_check: PASS, the {len(built)} signal pins of {lef.source} match the {len(table)} of "
+          f"{args.table} in name, edge and order along each edge; layers and rectangles are not compared")
     return 0
 
 

@@ -62,7 +62,7 @@ needs = ["build/tmu/final/tmu.def"]
 name = "moved_pin"
 build = "tests/faults/move_pin.py build/tmu/handoff/tmu.lef"
 command = "make -o build/tmu/handoff/tmu.lef pin-check"
-says = "pin_check: FAIL op_valid is on M4 at"
+says = "pin_check: FAIL west edge order: op_valid is index"
 needs = ["build/tmu/handoff/tmu.lef"]
 
 [[fault]]
