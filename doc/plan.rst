@@ -280,6 +280,92 @@ the unit's new stage and now covers one site of the spare grid, which leaves 54 
 floorplan check judges placement with the spares against 60%. In release-2.0 the lane fences hold
 72.0 to 73.0% once the buffers that the flow added inside them are counted.
 
+The compact outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 2.0 in a die of 107.46 × 160.11 µm (17,205.4 µm², 10.2% under 2.0's
+19,166.9 µm² and inside the specification's 17,250 µm²). The core is 105.30 × 157.95 µm, 1,950 sites
+by 585 rows, inside the same 1.08 µm margin, and the die stands at 1.49 : 1. The RTL, the macros,
+the clocks and the pins' order are those of release 2.0.
+
+The outline takes 1,930 µm² out of the core, and the lanes can give up none of it, because the
+loop is set by the wires inside a lane. Shrinking 2.0's arrangement would take the whole loss out of
+the lane band, since the port band, the B front and the B pair fix its width and the A and C pairs
+its height, and the lanes would sit at 91% of their room. The first figure of the 3.0 floorplan is
+therefore the lanes' room: at least 5,640 µm² of lane fence, so that each lane's own cells (500 µm²,
+4,002 µm² in all) stay at or under 71%. The rest comes from the areas that 2.0 placed sparsely. A
+placement of the 2.0 netlist in 2.0's floorplan (run compact-content) measured them:
+
+====================================  ==========  ==========  =======  =============================
+Area in release 2.0                   Size (µm²)  Cells (µm²) Filled   Held mostly
+====================================  ==========  ==========  =======  =============================
+port band, 12 µm                      2,002       953         47.6%    tile write 575, C read 238,
+                                                                       port registers 122
+B front beside the B pair, 14.25 µm   1,335       385         28.9%    feeder 136, tile write 109,
+                                                                       ring registers and node 89
+A channel, 15 µm                      630         97          15.4%    tile write 60, feeder 18
+C channel, 15 µm                      504         149         29.5%    C wrappers 52, C read 39
+corner above the B pair               1,227       15          1.2%     taps, ring reset synchronizer
+completion fence                      1,005       702         69.9%    completion unit
+====================================  ==========  ==========  =======  =============================
+
+The port band is nearly half full, because the tile write staging and the C read unit sit between
+the pins and the lanes, so it narrows by 1 µm only, to 11 µm (1,737 µm², 55% at 2.0's content). The
+channels and the B front hold 15 to 30% and become 12 µm wide each, which still leaves each macro
+input room for the write register and the three to five hold buffers that the Floorplan section
+plans. The corner above the B pair held nothing but taps, and it now holds the A pair.
+
+The arrangement keeps the data flow of release 2.0:
+
+* The A pair stands on the north edge in the north-east corner. A0 (R0) stands directly above B0
+  with its pins on the B pair's pin line, and A1 (MY) faces it across a 12 µm channel. The channel
+  continues the B front to the north edge, so the feeder's A and B registers lie in one strip that
+  opens onto the lanes along its whole length, and neither macro pair bounds the lane band from the
+  north. The A broadcast leaves the top of that strip for the top of the trunk and runs down it.
+* B0 (R0) above B1 (MX) stand on the east edge directly below the A pair. Their read windows meet
+  at 69.1 µm, 11 µm below mid-height, because the A pair needs 42.5 µm above them. Lanes 1 and 6
+  face the windows, and the farthest lane input lies about 90 µm away.
+* The lane band runs from the port band to the B front over the core's full height, in two columns
+  of four around the trunk. The bottom lanes (0 and 7) take the strips beside the C pair, and the
+  top lane of the east column (4) takes the strip between the trunk and A1.
+* The C pair stands on the south edge centred on the trunk, C1 (MY) facing C0 (R0) across a 12 µm
+  channel that opens north onto the trunk. The completion unit's fence lies south of the B pair,
+  from C0 to 4 µm short of the east edge, beside lane 7 where the gather chain ends. The strip at
+  the east edge keeps the ring_out registers by their pins.
+* The ring node has a fence of its own, a square of 84 µm² at the north-east corner under the
+  ring_in pins, in the room east of A0. That room is closed on its west and south by A0 and B0, so
+  the node's few wires cross the macros on M5 to M7, and the rest of it (about 950 µm²) holds only
+  taps and a spare cluster. It is the price of keeping the A pair out of the lane band, and the
+  outline still comes in under the specification's area.
+
+==========================  =====================================  ==========
+Element                     Place (µm, die)                        Area (µm²)
+==========================  =====================================  ==========
+port band                   x 1.08 to 12.08                        1,737
+lane band, eight fences     x 12.10 to 61.13                       5,754.0
+trunk, between the columns  x 33.59 to 35.75                       267
+C1 (MY), C0 (R0)            x 20.31 and 40.67, south edge          562
+completion fence            x 49.57 to 102.33, y 1.08 to 21.60     1,082.6
+ring node fence             x 97.20 to 106.38, y 149.85 to 159.03  84.3
+B front                     x 61.13 to 73.13                       1,124
+B1 (MX), B0 (R0)            x 73.13, y 22.25 and 69.12             3,112
+A1 (MY), A0 (R0)            x 52.77 and 73.13, north edge          702
+==========================  =====================================  ==========
+
+The trunk is placed where both columns get the same room. The east column loses the corner that A1
+takes (378.6 µm² with its halo) and the strip beside C0 below the B pair that the completion fence
+takes, so for a lane band from x0 to x1 over a core of height H, with the completion unit's height
+h below the B pair and the C pair's width w with its halos, the trunk lies at
+((x0 + x1)·H − (x1 − w/2)·h − A1) / (2H − h), here 34.67 µm, 1.94 µm west of the band's middle. Each
+column is then shared out in whole rows, and the fences come out at 714.8 to 725.1 µm², 5,754.0 µm²
+in all, holding the lanes' own cells at 68.9 to 69.9% (run compact-trial). The completion fence of 1,082.6 µm²
+holds its cells at 65.2%.
+
+Placement with the spares is expected at about 66% of the core, against 59% in release 2.0, since
+the same cells stand in 10% less area. The trial placement of the 2.0 netlist in this arrangement
+(run compact-trial) sets the floorplan check's bounds.
+
+
 Clocking
 --------
 
@@ -401,10 +487,14 @@ Standard cells have M1 and M2 follow-pin rails. Straps on M5 and M6 reach the ra
 of the B macros. The A and C macros are 8.36 µm wide, so the core's M5 straps cross each of them
 only once or twice a rail, and they get M5 straps of their own: 0.12 µm wide at a 1.08 µm pitch for
 the pair of rails, joined to their M4 pins and to the M6 straps, 7 to 8 a rail over each macro. One
-pattern for each orientation keeps these straps off the pin edge. M8 and M9 carry a mesh, densest
-over the lanes, whose M9 straps are the supply pins. Over the lanes the M8 and M9 straps are 1.0 µm
-wide at a 4 µm pitch, which leaves the 1.0 µm that the kit asks between VDD and VSS beside metal
-1 µm wide (M8.S.8, M9.S.8). Elsewhere they are 1.6 µm wide at an 8 µm pitch.
+pattern for each orientation keeps these straps off the pin edge. M8 and M9 carry a mesh whose M9
+straps are the supply pins. In release 3.0 its straps are 1.0 µm wide at a 4 µm pitch for each rail
+over the whole core, which leaves the 1.0 µm that the kit asks between VDD and VSS beside metal
+1 µm wide (M8.S.8, M9.S.8). Releases 1.3 and 2.0 had that pitch over the lane band alone and
+1.6 µm straps at an 8 µm pitch elsewhere. In the compact outline the lanes reach the north edge
+beside A1, where a separate dense band could not cover them, and the bumps at the west and east
+edges land at x 3.73 and 103.73 µm, 2.65 µm inside the core, where an 8 µm pitch puts only one strap
+of the rail under the pad. No signal uses M8 or M9, so the denser mesh costs no routing.
 
 The macros' straps follow from the worst drop of release 1.3, VDD 2.51% at the VDD terminal of C0,
 whose whole current went through one 0.12 µm M5 strap and its vias. That grid at 1.0 GHz reached

@@ -265,22 +265,13 @@ set watched [lsort -unique $watched]
 read_extraction $out/base.spef
 report_pin_slacks $watched $out/pins_before.rpt
 
-# build the supply grid again with the lane straps that keep the kit's spacing
-# Only supply metal and vias change: the lane band is found again from the
-# macros as the floorplan set it.
+# build the supply grid again
+# Only supply metal and vias change.
 if {$regrid} {
-  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set core_y0 [um [[$block getCoreArea] yMin]]
-  set b_x [um [[[lindex [macros_of fakeram7_64x256] 0] getBBox] xMin]]
-  set lane_x0 [expr {[um [[$block getCoreArea] xMin]] + $port_band_width}]
-  set lane_x1 [expr {$b_x - $pin_front_space}]
-  set lane_y0 [um [[[lindex [macros_of fakeregfile_128x64] 0] getBBox] yMax]]
-  set lane_y1 [um [[[lindex [macros_of fakeram7_256x32] 0] getBBox] yMin]]
-  set lane_mesh_width $lane_mesh_width_fixed
   pdngen -ripup
   pdngen -reset
   source $flow_dir/power_grid.tcl
-  puts [format "ECO: supply grid built again, lane straps %.2f um wide on M8 and M9" $lane_mesh_width]
+  puts [format "ECO: supply grid built again, straps %.2f um wide on M8 and M9" $mesh_width]
 }
 
 # make the change and note every net whose pins it moves

@@ -69,30 +69,50 @@ set height_b [um [[[lindex $macros_b 0] getMaster] getHeight]]
 set width_c [um [[[lindex $macros_c 0] getMaster] getWidth]]
 set height_c [um [[[lindex $macros_c 0] getMaster] getHeight]]
 
-# place the B pair on the east edge
-# B0 stands above B1, which is mirrored so that both read windows (the
-# lowest part of each pin edge) meet at mid-height, beside the lanes. B1
-# sits two M4 tracks below abutment, since its pins snap to the tracks.
+# place the A pair in the north-east corner
+# The A pair stands on the north edge above the B pair, so that neither macro
+# pair bounds the lane band from the north. A0 stands on the B pair's pin line
+# and A1, mirrored, faces it across a channel as wide as the B front, so that
+# the channel and the B front form one strip of feeder logic that opens onto
+# the lanes along its whole length.
 set b_x [expr {$core_x1 - $width_b}]
-set b_mid [snap [expr {$core_y0 + $core_height / 2}] [expr {8 * $row_height}]]
-place_macro -macro_name [[lindex $macros_b 0] getName] -location [list $b_x $b_mid] -orientation R0
+set a_y [expr {$core_y1 - $height_a}]
+set a1_x [expr {$b_x - $pin_front_space - $width_a}]
+place_macro -macro_name [[lindex $macros_a 0] getName] -location [list $b_x $a_y] -orientation R0
+place_macro -macro_name [[lindex $macros_a 1] getName] -location [list $a1_x $a_y] -orientation MY
+
+# place the B pair on the east edge below the A pair
+# B0 stands above B1, which is mirrored so that both read windows (the
+# lowest part of each pin edge) meet beside the lanes. B0's origin lies on
+# the 8-row grid, and B1 sits two M4 tracks below abutment, since its pins
+# snap to the tracks.
+set a_bottom [edge_of $macros_a yMin min]
+set b0_y [snap_down [expr {$a_bottom - $macro_halo_y - $height_b}] [expr {8 * $row_height}]]
+place_macro -macro_name [[lindex $macros_b 0] getName] -location [list $b_x $b0_y] -orientation R0
 set b1_y [expr {[um [[[lindex $macros_b 0] getBBox] yMin]] - $height_b - 0.096}]
 place_macro -macro_name [[lindex $macros_b 1] getName] -location [list $b_x $b1_y] -orientation MX
 
-# centre the A and C channels on the trunk
-# The trunk runs midway between the port band and the placeable strip in
-# front of the B pin windows.
-set trunk_x [expr {($core_x0 + $port_band_width + $b_x - $pin_front_space) / 2}]
-set channel_west [expr {$trunk_x - $pin_front_space / 2}]
-set channel_east [expr {$trunk_x + $pin_front_space / 2}]
-
-# place the A pair on the north edge
-# A1 is mirrored so that its pins face A0 across the channel.
-set a_y [expr {$core_y1 - $height_a}]
-place_macro -macro_name [[lindex $macros_a 1] getName] -location [list [expr {$channel_west - $width_a}] $a_y] -orientation MY
-place_macro -macro_name [[lindex $macros_a 0] getName] -location [list $channel_east $a_y] -orientation R0
+# find the trunk that gives both lane columns the same room
+# The lane band runs from the port band to the B front over the core's full
+# height. The C pair stands on the south edge, centred on the trunk. The east
+# column loses the corner that A1 takes and the strip beside C0 that the
+# completion unit takes below the B pair, so the trunk moves west until both
+# columns hold the same area.
+set lane_x0 [expr {$core_x0 + $port_band_width}]
+set lane_x1 [expr {$b_x - $pin_front_space}]
+set c_block [expr {2 * $width_c + $pin_front_space + 2 * $macro_halo_x}]
+set a1_corner [expr {($width_a + $macro_halo_x) * ($height_a + $macro_halo_y)}]
+set complete_height [expr {[edge_of $macros_b yMin min] - $macro_halo_y - $core_y0}]
+set trunk_x [expr {(($lane_x0 + $lane_x1) * $core_height - ($lane_x1 - $c_block / 2) * $complete_height - $a1_corner) \
+  / (2 * $core_height - $complete_height)}]
+set trunk_x [snap $trunk_x $site_width]
+puts [format "Lane band %.2f to %.2f um, trunk at %.2f um" $lane_x0 $lane_x1 $trunk_x]
 
 # place the C pair on the south edge
+# C1 is mirrored so that its pins face C0 across the channel, which opens
+# north onto the trunk.
+set channel_west [expr {$trunk_x - $pin_front_space / 2}]
+set channel_east [expr {$trunk_x + $pin_front_space / 2}]
 place_macro -macro_name [[lindex $macros_c 1] getName] -location [list [expr {$channel_west - $width_c}] $core_y0] -orientation MY
 place_macro -macro_name [[lindex $macros_c 0] getName] -location [list $channel_east $core_y0] -orientation R0
 
@@ -108,10 +128,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # build the power grid
-set lane_x0 [expr {$core_x0 + $port_band_width}]
-set lane_x1 [expr {$b_x - $pin_front_space}]
-set lane_y0 [expr {$core_y0 + $height_c}]
-set lane_y1 $a_y
 source $flow_dir/power_grid.tcl
 
 # place the pins

@@ -70,12 +70,10 @@ set south_bits [port_bits $south_order]
 # router can leave every pin straight on its own layer, and the order holds.
 set west_top [expr {$core_y1 - $west_pin_margin}]
 set west_bottom [expr {$core_y0 + $west_pin_margin}]
-set west_pitch [expr {($west_top - $west_bottom) / ([llength $west_bits] - 1)}]
 foreach layer $west_pin_layers {
   set tracks($layer) [lsort -real -decreasing [layer_tracks $layer y]]
   set bands($layer) [west_strap_bands $layer [expr {$core_x0 + 1.0}]]
   set clearance($layer) [expr {2 * [um [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
-  set last($layer) $die_y1
 }
 
 # find the highest free track of a layer at or below a height
@@ -99,31 +97,62 @@ proc free_track {layer ceiling} {
   return -1
 }
 
-set index 0
-set previous $die_y1
-foreach bit $west_bits {
-  set target [expr {min($west_top - $index * $west_pitch, $previous - 0.01)}]
-  set layers [lrange [concat $west_pin_layers $west_pin_layers] [expr {$index % 2}] [expr {$index % 2 + 1}]]
-  set chosen ""
-  set best -1
-  foreach layer $layers {
-    set y [free_track $layer $target]
-    if {$y > $best} {
-      set chosen $layer
-      set best $y
-    }
-    if {$y > $target - $west_pitch} {
-      break
-    }
+# give every west pin a layer and a track at one target pitch
+# Each pin takes the highest free track at or below its target, so pins
+# that must step around a strap push the rest down a little.
+proc assign_west {bits pitch} {
+  global west_pin_layers west_top die_y1 core_y0
+  upvar tracks tracks bands bands clearance clearance
+  foreach layer $west_pin_layers {
+    set last($layer) $die_y1
   }
-  if {$best < $core_y0} {
-    error "no free track left for $bit"
+  set places {}
+  set index 0
+  set previous $die_y1
+  foreach bit $bits {
+    set target [expr {min($west_top - $index * $pitch, $previous - 0.01)}]
+    set layers [lrange [concat $west_pin_layers $west_pin_layers] [expr {$index % 2}] [expr {$index % 2 + 1}]]
+    set chosen ""
+    set best -1
+    foreach layer $layers {
+      set y [free_track $layer $target]
+      if {$y > $best} {
+        set chosen $layer
+        set best $y
+      }
+      if {$y > $target - $pitch} {
+        break
+      }
+    }
+    if {$best < $core_y0} {
+      return {}
+    }
+    set last($chosen) $best
+    set previous $best
+    lappend places [list $bit $chosen $best]
+    incr index
   }
-  set layer $chosen
-  set last($layer) $best
-  set previous $best
-  place_pin -pin_name $bit -layer $layer -location [list 0 $best] -force_to_die_boundary
-  incr index
+  return $places
+}
+
+# tighten the pitch until the lowest pin clears the bottom margin
+set west_pitch [expr {($west_top - $west_bottom) / ([llength $west_bits] - 1)}]
+for {set attempt 0} {$attempt < 20} {incr attempt} {
+  set places [assign_west $west_bits $west_pitch]
+  set lowest [expr {$places eq "" ? -1 : [lindex $places end 2]}]
+  if {$lowest >= $west_bottom} {
+    break
+  }
+  set west_pitch [expr {$west_pitch * 0.998}]
+}
+if {$lowest < $west_bottom} {
+  error [format "the west pins reach %.3f um, below the margin at %.3f um" $lowest $west_bottom]
+}
+puts [format "West pins: %d at a target pitch of %.4f um, from %.3f to %.3f um" \
+  [llength $places] $west_pitch [lindex $places 0 2] $lowest]
+foreach place $places {
+  lassign $place bit layer y
+  place_pin -pin_name $bit -layer $layer -location [list 0 $y] -force_to_die_boundary
 }
 
 # place ring_in on the north edge and ring_out on the south edge, near the east corners

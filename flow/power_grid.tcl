@@ -1,42 +1,32 @@
 # Power grid
 
-# mark the lane band for a denser mesh
-# The grid builder takes one strap pattern a layer, so the band over the
-# lanes gets a domain of its own on the same supplies. Its edges lie mid-row,
-# so that no rail loses its vias, and the region goes once the grid stands.
-set mesh_band [odb::dbRegion_create [ord::get_db_block] lane_mesh]
-set band_y0 [expr {$core_y0 + ceil(($lane_y0 - $core_y0) / $row_height) * $row_height + $row_height / 2}]
-set band_y1 [expr {$core_y0 + floor(($lane_y1 - $core_y0) / $row_height) * $row_height - $row_height / 2}]
-odb::dbBox_create $mesh_band [dbu $lane_x0] [dbu $band_y0] [dbu $lane_x1] [dbu $band_y1]
-
+# build the core grid
+# M8 and M9 carry one mesh over the whole core, 1.0 um straps at a 4 um pitch
+# for each rail. Straps 2 um apart leave the 1.0 um that the kit asks between
+# VDD and VSS beside metal 1 um wide (M8.S.8, M9.S.8), and every bump pad
+# covers at least two straps of its rail wherever it lands.
 set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name LANES -region lane_mesh -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$mesh_pitch / 2 - $m7_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$upper_mesh_pitch / 2 - $mesh_width}] \
+  -pitch $upper_mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$upper_mesh_pitch / 2 - $mesh_width}] \
+  -pitch $upper_mesh_pitch -offset 1.0
 
-# build the core grid and the lane grid
-foreach {grid domain pitch width} [list core CORE $upper_mesh_pitch $mesh_width \
-    lanes LANES [expr {$upper_mesh_pitch / 2}] $lane_mesh_width] {
-  define_pdn_grid -name $grid -voltage_domains $domain -pins M9
-  add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
-  add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$mesh_pitch / 2 - $m7_width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-  add_pdn_stripe -grid $grid -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] \
-    -pitch $pitch -offset 1.0
-  add_pdn_stripe -grid $grid -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] \
-    -pitch $pitch -offset 1.0
-
-  # connect the layers
-  # The V6 and V8 arrays get a wider cut pitch, because the default arrays
-  # break the kit's cut spacing.
-  add_pdn_connect -grid $grid -layers {M1 M2}
-  add_pdn_connect -grid $grid -layers {M2 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $grid -layers {M7 M8}
-  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
-}
+# connect the layers
+# The V6 and V8 arrays get a wider cut pitch, because the default arrays
+# break the kit's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # reach the macro pins from the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $wide_macro_masters \
@@ -58,7 +48,6 @@ foreach {orient offset} [list R0 $narrow_macro_strap_offset MY $narrow_macro_str
 }
 
 pdngen
-odb::dbRegion_destroy $mesh_band
 
 # check that every cell and macro reaches the grid
 check_power_grid -net VDD

@@ -39,35 +39,50 @@ dict for {lane cells} $lane_cells {
 set complete_area [cells_area $complete_cells]
 puts [format "Completion unit: %d cells, %.1f um2" [llength $complete_cells] $complete_area]
 
-# find the lane band between the port band, the B strip and the A and C pairs
+# find the lane band between the port band and the B front
+# The lane band spans the core's height. The C pair stands at its south end
+# on the trunk, A1 takes its north-east corner, and the completion unit takes
+# the strip beside C0 that lies below the B pair.
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
 set macros_a [macros_of fakeram7_256x32]
 set macros_b [macros_of fakeram7_64x256]
 set macros_c [macros_of fakeregfile_128x64]
 set band_x0 [expr {$core_x0 + $port_band_width}]
 set band_x1 [expr {[edge_of $macros_b xMin min] - $pin_front_space}]
-set band_y0 [expr {[edge_of $macros_c yMax max] + $macro_halo_y}]
-set band_y1 [expr {[edge_of $macros_a yMin min] - $macro_halo_y}]
+set c_top [expr {[edge_of $macros_c yMax max] + $macro_halo_y}]
+set c_west [expr {[edge_of $macros_c xMin min] - $macro_halo_x}]
+set c_east [expr {[edge_of $macros_c xMax max] + $macro_halo_x}]
+set trunk_x [expr {([edge_of $macros_c xMin min] + [edge_of $macros_c xMax max]) / 2}]
+set a_west [expr {[edge_of $macros_a xMin min] - $macro_halo_x}]
+set a_bottom [expr {[edge_of $macros_a yMin min] - $macro_halo_y}]
+set complete_y1 [expr {[edge_of $macros_b yMin min] - $macro_halo_y}]
 
-# size the lane regions
-# Two columns flank the trunk. Where the band between the A and C pairs holds
-# the lanes at the target density, each lane is a plain rectangle. Where it
-# does not, the top and bottom lanes of each column also take the strip
-# beside the A or C macro (their non-pin sides), and the column is shared out
-# so that its lanes get equal areas.
-set rows [expr {$lane_count / 2}]
-set column_width [expr {($band_x1 - $band_x0 - $trunk_width) / 2}]
-set column_height [expr {$band_y1 - $band_y0 - ($rows - 1) * $lane_gap}]
-set needed [expr {$lane_area / $lane_density}]
-set core_y1 [um [$core yMax]]
+# describe each column in gather order
+# A column is a body of full width from the C pair's top, a bottom leg beside
+# the C pair and a top leg beside A1, where either leg may be empty.
 set columns [list \
-  [list $band_x0 [expr {$band_x0 + $column_width}] $band_x0 [expr {[edge_of $macros_a xMin min] - $macro_halo_x}] \
-    $band_x0 [expr {[edge_of $macros_c xMin min] - $macro_halo_x}]] \
-  [list [expr {$band_x1 - $column_width}] $band_x1 [expr {[edge_of $macros_a xMax max] + $macro_halo_x}] $band_x1 \
-    [expr {[edge_of $macros_c xMax max] + $macro_halo_x}] $band_x1]]
+  [dict create side west x0 $band_x0 x1 [expr {$trunk_x - $trunk_width / 2}] y1 $core_y1 \
+    bottom [list $band_x0 $core_y0 $c_west $c_top] top {}] \
+  [dict create side east x0 [expr {$trunk_x + $trunk_width / 2}] x1 $band_x1 \
+    y1 [expr {$a_west < $band_x1 ? $a_bottom : $core_y1}] \
+    bottom [list $c_east $complete_y1 $band_x1 $c_top] \
+    top [expr {$a_west < $band_x1 ? [list [expr {$trunk_x + $trunk_width / 2}] [snap_down $a_bottom $site_height] $a_west $core_y1] : {}}]]]
+
+# measure a box, snapped to whole sites and rows
+proc box_area {box} {
+  global site_width site_height
+  if {$box eq ""} {
+    return 0.0
+  }
+  lassign $box x0 y0 x1 y1
+  set width [expr {[snap_down $x1 $site_width] - [snap_up $x0 $site_width]}]
+  set height [expr {[snap_down $y1 $site_height] - [snap_up $y0 $site_height]}]
+  expr {max(0.0, $width) * max(0.0, $height)}
+}
 
 # make a fence from a list of boxes
 # Its edges are pulled in to whole sites and rows.
@@ -88,45 +103,56 @@ proc make_fence {name boxes cells} {
 
 # fence the lanes in gather order
 # The chain climbs the west column from lane 0 and comes down the east
-# column, so that its last lane ends beside the completion unit. Heights are
-# shared out in whole rows, so that the fences lose no area to snapping.
-set legs [expr {$needed * $rows > $column_width * $column_height}]
-set base_y [snap_up $band_y0 $site_height]
+# column, so that its last lane ends beside the completion unit. Each column
+# is shared out in whole rows so that its lanes get equal areas, the bottom
+# lane with its leg beside the C pair and the top lane with its leg beside A1.
+set rows [expr {$lane_count / 2}]
+set needed [expr {$lane_area / $lane_density}]
 set gap_rows [expr {round($lane_gap / $site_height)}]
-set free_rows [expr {round(([snap_down $band_y1 $site_height] - $base_y) / $site_height) - ($rows - 1) * $gap_rows}]
-foreach column $columns side {west east} {
-  lassign $column x0 x1 top_x0 top_x1 bottom_x0 bottom_x1
-  set top_leg [expr {$legs ? max(0.0, $top_x1 - $top_x0) * ($core_y1 - $band_y1) : 0.0}]
-  set bottom_leg [expr {$legs ? max(0.0, $bottom_x1 - $bottom_x0) * ($band_y0 - $core_y0) : 0.0}]
-  set share [expr {$legs ? ($column_width * $column_height + $top_leg + $bottom_leg) / $rows : $needed}]
-  set heights {}
-  for {set step 0} {$step < $rows} {incr step} {
-    set leg [expr {$step == 0 ? $bottom_leg : ($step == $rows - 1 ? $top_leg : 0.0)}]
-    lappend heights [expr {($share - $leg) / $column_width / $site_height}]
-  }
-  set heights [share_rows $heights [expr {$legs ? $free_rows : -1}]]
-  set y0 [expr {$base_y + ($free_rows - [tcl::mathop::+ {*}$heights]) / 2 * $site_height}]
-  for {set step 0} {$step < $rows} {incr step} {
-    set lane [expr {$side eq "west" ? $step : $lane_count - 1 - $step}]
-    set y1 [expr {$y0 + [lindex $heights $step] * $site_height}]
-    set boxes [list [list $x0 $y0 $x1 $y1]]
-    if {$bottom_leg > 0 && $step == 0} {
-      lappend boxes [list $bottom_x0 $core_y0 $bottom_x1 $y0]
+set base_y [snap_up $c_top $site_height]
+foreach column $columns {
+  dict with column {
+    set width [expr {[snap_down $x1 $site_width] - [snap_up $x0 $site_width]}]
+    set free_rows [expr {round(([snap_down $y1 $site_height] - $base_y) / $site_height) - ($rows - 1) * $gap_rows}]
+    set bottom_leg [box_area $bottom]
+    set top_leg [box_area $top]
+    set share [expr {($width * $free_rows * $site_height + $bottom_leg + $top_leg) / $rows}]
+    if {$share < $needed} {
+      puts [format "Warning: %s column gives each lane %.1f um2, under the %.1f um2 that %.0f%% asks" \
+        $side $share $needed [expr {100 * $lane_density}]]
     }
-    if {$top_leg > 0 && $step == $rows - 1} {
-      lappend boxes [list $top_x0 $y1 $top_x1 $core_y1]
+    set heights {}
+    for {set step 0} {$step < $rows} {incr step} {
+      set leg [expr {$step == 0 ? $bottom_leg : ($step == $rows - 1 ? $top_leg : 0.0)}]
+      lappend heights [expr {($share - $leg) / $width / $site_height}]
     }
-    make_fence lane_$lane $boxes [dict get $lane_cells $lane]
-    set y0 [expr {$y1 + $gap_rows * $site_height}]
+    set heights [share_rows $heights $free_rows]
+    set y0 $base_y
+    for {set step 0} {$step < $rows} {incr step} {
+      set lane [expr {$side eq "west" ? $step : $lane_count - 1 - $step}]
+      set y_top [expr {$y0 + [lindex $heights $step] * $site_height}]
+      set boxes [list [list $x0 $y0 $x1 $y_top]]
+      if {$step == 0 && $bottom ne ""} {
+        lappend boxes $bottom
+      }
+      if {$step == $rows - 1 && $top ne ""} {
+        lappend boxes $top
+      }
+      make_fence lane_$lane $boxes [dict get $lane_cells $lane]
+      set y0 [expr {$y_top + $gap_rows * $site_height}]
+    }
   }
 }
 
-# fence the completion unit below the B strip, beside the last lane
-set complete_x0 [expr {$band_x1 + $lane_gap}]
-set complete_y1 [expr {[edge_of $macros_b yMin min] - $macro_halo_y}]
-set complete_width [expr {$complete_area / $complete_density / ($complete_y1 - $core_y0)}]
-make_fence complete [list [list $complete_x0 $core_y0 [expr {min($complete_x0 + $complete_width, $core_x1)}] $complete_y1]] \
-  $complete_cells
+# fence the completion unit below the B pair, beside the last lane
+# It reaches from the C pair to a strip at the east edge that the ring_out
+# registers keep by their pins.
+set complete_box [list $c_east $core_y0 [expr {$core_x1 - $ring_strip_width}] $complete_y1]
+make_fence complete [list $complete_box] $complete_cells
+if {[box_area $complete_box] < $complete_area / $complete_density} {
+  puts [format "Warning: the completion fence of %.1f um2 holds its cells above %.0f%%" \
+    [box_area $complete_box] [expr {100 * $complete_density}]]
+}
 
 # save
 set out $::env(STAGE_OUTPUT)

@@ -23,15 +23,14 @@ set timing_corners {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* ASYNC* DHL* DLL*}
 
 # floorplan
-# The outline is frozen as it was at RTL freeze, where the core was sized for
-# 56% utilization at placement at an aspect of 1.5: the specification's die
-# area limit holds the die at 113.40 x 169.02 um. The utilization now follows
-# the netlist. The port band is 12 um, 2 um under the plan's estimate,
-# because the lane band between it and the B strip must hold eight lanes at 70%.
-set core_size {111.24 166.86}
+# The compact outline holds the die at 107.46 x 160.11 um, 10% under the
+# 1.0 GHz grade's, at an aspect of 1.49: 1,950 sites by 585 rows. The port band
+# and the macro fronts are sized from what release 2.0 placed in them, so that
+# the lane band keeps the room that its loops need.
+set core_size {105.30 157.95}
 set die_margin 1.08
-set port_band_width 12.0
-set pin_front_space 15.0
+set port_band_width 11.0
+set pin_front_space 12.0
 set macro_halo_x 0.54
 set macro_halo_y 0.54
 
@@ -50,13 +49,8 @@ set tap_distance 25
 set rail_width 0.018
 set strap_pitch 5.4
 set mesh_pitch 12.0
-set mesh_width 1.6
-set upper_mesh_pitch 8.0
-# The lane band's straps stand 2 um apart, so they are 1.0 um wide, which
-# leaves the 1.0 um that the kit asks between VDD and VSS beside metal 1 um
-# wide (M8.S.8, M9.S.8). The ECO stage's grid rebuild uses the same width.
-set lane_mesh_width 1.0
-set lane_mesh_width_fixed $lane_mesh_width
+set mesh_width 1.0
+set upper_mesh_pitch 4.0
 set m7_width 0.544
 set wide_macro_masters {fakeram7_64x256}
 set narrow_macro_masters {fakeram7_256x32 fakeregfile_128x64}
@@ -80,6 +74,7 @@ set lane_gap 0.54
 set trunk_width 2.16
 set complete_instance_regexp {^(u_complete)[./]}
 set complete_density 0.70
+set ring_strip_width 4.0
 set accumulator_regexp {[./]acc\[[0-9]+\]}
 
 # placement

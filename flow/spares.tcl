@@ -151,8 +151,8 @@ proc place_near {x y reach} {
 # site the clusters
 # Each fence box is split into equal parts small enough that every point of a
 # part lies within the spare reach of its centre, and each part gets a
-# cluster. Outside the fences the clusters stand on a grid at the spare pitch,
-# and grid points over a fence or a macro are dropped.
+# cluster. Outside the fences the clusters stand on columns that follow the
+# floorplan's strips, at the spare pitch.
 set targets {}
 foreach fence $fences {
   lassign $fence region x0 y0 x1 y1
@@ -175,24 +175,61 @@ foreach fence $fences {
   }
 }
 set core [$block getCoreArea]
+lassign [box_of $core] core_x0 core_y0 core_x1 core_y1
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macros [box_of [$inst getBBox]]
+    lappend macros [list [box_of [$inst getBBox]] [$inst getOrient]]
   }
 }
-for {set x [expr {[um [$core xMin]] + $spare_pitch / 2}]} {$x < [um [$core xMax]]} {set x [expr {$x + $spare_pitch}]} {
-  for {set y [expr {[um [$core yMin]] + $spare_pitch / 2}]} {$y < [um [$core yMax]]} {set y [expr {$y + $spare_pitch}]} {
-    set clear 1
-    foreach box [concat [lmap fence $fences { lrange $fence 1 end }] $macros] {
-      lassign $box bx0 by0 bx1 by1
-      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-        set clear 0
-      }
+set fence_boxes [lmap fence $fences { lrange $fence 1 end }]
+set blocked [concat $fence_boxes [lmap macro $macros { lindex $macro 0 }]]
+
+# tell whether a box meets a fence or a macro
+proc meets_any {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other bx0 by0 bx1 by1
+    if {$bx0 < $x1 - 1e-6 && $bx1 > $x0 + 1e-6 && $by0 < $y1 - 1e-6 && $by1 > $y0 + 1e-6} {
+      return 1
     }
-    if {$clear} {
-      lappend targets [list $x $y grid]
+  }
+  return 0
+}
+
+# find the columns of the grid outside the fences
+# Each column runs down the middle of a strip that the floorplan leaves for
+# logic: the port band, the front of every macro's pin edge, and the room
+# between a macro or fence and the core's east edge. A column spans its
+# strip's height only.
+set columns [list [list [expr {$core_x0 + $port_band_width / 2}] $core_y0 $core_y1]]
+foreach macro $macros {
+  lassign $macro box orient
+  lassign $box x0 y0 x1 y1
+  set front_x [expr {$orient in {MY R180} ? $x1 + $pin_front_space / 2 : $x0 - $pin_front_space / 2}]
+  lappend columns [list $front_x $y0 $y1]
+}
+foreach box [concat $fence_boxes [lmap macro $macros { lindex $macro 0 }]] {
+  lassign $box x0 y0 x1 y1
+  set room [list $x1 $y0 $core_x1 $y1]
+  if {$core_x1 - $x1 >= $cluster_width + 2 * $site_width && ![meets_any $room $blocked]} {
+    lappend columns [list [expr {($x1 + $core_x1) / 2}] $y0 $y1]
+  }
+}
+
+# step each column at the spare pitch, dropping points over a fence or a macro
+set points [dict create]
+foreach column $columns {
+  lassign $column x y0 y1
+  set count [expr {max(1, int(ceil(($y1 - $y0) / $spare_pitch)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set y [expr {$y0 + ($step + 0.5) * ($y1 - $y0) / $count}]
+    set key [format "%.2f %.2f" $x $y]
+    if {[dict exists $points $key] || [meets_any [list $x $y $x $y] $blocked]} {
+      continue
     }
+    dict set points $key 1
+    lappend targets [list $x $y grid]
   }
 }
 puts "Spare sites: [llength $targets]"

@@ -103,12 +103,12 @@ set body {
   lassign $die die_x0 die_y0 die_x1 die_y1
 
   # flow settings
-  judge settings/core_size [expr {$core_size eq {111.24 166.86}}] "core $core_size um"
+  judge settings/core_size [expr {$core_size eq {105.30 157.95}}] "core $core_size um"
   judge settings/signal_layers [expr {$signal_layers eq "M2-M7"}] "signal layers $signal_layers"
   judge settings/lane_density [expr {$lane_density <= 0.70}] "lane target $lane_density"
   judge settings/chains [expr {$scan_chains_core == 16 && $scan_chains_ring == 1}] \
     "$scan_chains_core core_clk chains, $scan_chains_ring ring_clk chain"
-  judge settings/pin_front_space [expr {$pin_front_space >= 15.0}] "$pin_front_space um"
+  judge settings/pin_front_space [expr {$pin_front_space >= 12.0}] "$pin_front_space um"
 
   # outline and utilization
   # A routed layout is held to the routed range, since tree, hold and repair
@@ -124,17 +124,17 @@ set body {
     set used [expr {$used + [master_area [$inst getMaster]]}]
   }
   set utilization [expr {100 * $used / ($width * $height)}]
-  # The outline is the one frozen at RTL freeze, sized then for 56% at placement.
-  # The 1.0 GHz grade's trial placement of the 1.3 function took 58.3% with its
-  # spares and routed without congestion in the lanes, so the grade's stages
-  # may take it to 60%.
-  judge outline/size [expr {abs($width - 111.24) < 0.001 && abs($height - 166.86) < 0.001 \
-    && abs($die_x1 - $die_x0 - 113.40) < 0.001 && abs($die_y1 - $die_y0 - 169.02) < 0.001}] \
+  # The compact outline takes the die 10% under the 1.0 GHz grade's. Its trial
+  # placement of the 2.0 netlist took 65.7% with the spares and 66.4% at global
+  # route, without overflow and with the lanes clear of congestion, so
+  # placement may take 67% and the routed layout 69%.
+  judge outline/size [expr {abs($width - 105.30) < 0.001 && abs($height - 157.95) < 0.001 \
+    && abs($die_x1 - $die_x0 - 107.46) < 0.001 && abs($die_y1 - $die_y0 - 160.11) < 0.001}] \
     [format "core %.2f x %.2f um, die %.2f x %.2f um" $width $height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
   if {$routed} {
-    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 62.0}] [format "%.2f%%, routed" $utilization]
+    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 69.0}] [format "%.2f%%, routed" $utilization]
   } else {
-    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 60.0}] [format "%.2f%%" $utilization]
+    judge outline/utilization [expr {$utilization >= 56.0 - 1.5 && $utilization <= 67.0}] [format "%.2f%%" $utilization]
   }
 
   # macro places and orientations
@@ -166,6 +166,53 @@ set body {
     }
     judge macros/$master $ok "[$bank0 getName] $orient0 and [$bank1 getName] $orient1 on the $edge edge, found $orients"
   }
+
+  # the A pair above the B pair, A0 on the B pair's pin line
+  set a0 [box_of [[lindex [macros_of fakeram7_256x32] 0] getBBox]]
+  set b0 [box_of [[lindex [macros_of fakeram7_64x256] 0] getBBox]]
+  judge macros/a_above_b [expr {abs([lindex $a0 0] - [lindex $b0 0]) < 0.01 && [lindex $a0 1] >= [lindex $b0 3] - 0.01}] \
+    [format "A0 at x %.2f over B0 at x %.2f, A0 from y %.2f, B0 to y %.2f um" [lindex $a0 0] [lindex $b0 0] [lindex $a0 1] [lindex $b0 3]]
+
+  # the M9 mesh over every lane fence
+  # Each rail needs a strap over the whole height of each fence box at least
+  # every upper_mesh_pitch across it.
+  set straps [dict create VDD {} VSS {}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+          dict lappend straps $net [list [expr {([um [$wire xMin]] + [um [$wire xMax]]) / 2}] [um [$wire yMin]] [um [$wire yMax]]]
+        }
+      }
+    }
+  }
+  set sparse {}
+  foreach region [$block getRegions] {
+    if {![string match lane_* [$region getName]]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lassign [box_of $box] x0 y0 x1 y1
+      foreach net {VDD VSS} {
+        set inside {}
+        foreach strap [dict get $straps $net] {
+          lassign $strap x strap_y0 strap_y1
+          if {$x > $x0 && $x < $x1 && $strap_y0 <= $y0 + 0.3 && $strap_y1 >= $y1 - 0.3} {
+            lappend inside $x
+          }
+        }
+        set xs [lsort -real -unique [concat $x0 $inside $x1]]
+        set gap 0.0
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+          set gap [expr {max($gap, $right - $left)}]
+        }
+        if {$gap > $upper_mesh_pitch + 0.01} {
+          lappend sparse [format "%s %s gap %.2f um" [$region getName] $net $gap]
+        }
+      }
+    }
+  }
+  judge supply/lane_mesh [expr {$sparse eq ""}] [expr {$sparse eq "" ? "M9 straps of each rail every $upper_mesh_pitch um or less over every lane fence" : [join [lrange $sparse 0 3] {, }]}]
 
   # keep-outs in front of every pin window
   set fences {}
