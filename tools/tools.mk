@@ -59,9 +59,9 @@ endef
 export EQUIV_JOB
 
 # Layout tool options beyond OpenROAD's commands, which the layout scripts
-# take from the environment. The skew bound keeps the tree builder from
-# spending skew on data paths.
-PNR_CTS_ARGS = -max_skew 25
+# take from the environment. The tree builder balances for skew alone, since
+# it spends skew on data paths past its bound otherwise.
+PNR_CTS_ARGS = -max_skew 25 -no_timing
 
 # testbench run of the RTL with the gate and macro probes, given the folder that holds files.f
 simulate_bench = $(SIMULATE) --cache $(1)/cache -f $(1)/files.f --top tmu_tb
