@@ -13,9 +13,31 @@ foreach inst [$block getInsts] {
   dict set netlist_cells [$inst getName] 1
 }
 
+# hold the ports' nets while placing
+# The timing-driven placer would hang buffers and remapped logic on a port's
+# net, after which buffer_ports leaves that port without a buffer. The
+# clocks' ports stay free for the tree builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
 # place globally, timing-driven
 global_placement -timing_driven -density $place_density
 adopt_buffers $netlist_cells
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # stitch the chains by location
 source $flow_dir/scan_stitch.tcl
@@ -33,6 +55,19 @@ set port_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_ports [$inst getName]]} {
     lappend port_buffers $inst
+  }
+}
+
+# hold the nets between the ports and their buffers
+# Repair would otherwise hang loads on a port's own net ahead of its
+# buffer, so that the port meets logic directly. The hold stays for every
+# later stage, since it is kept in the database.
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 1
+    }
   }
 }
 
