@@ -4,7 +4,7 @@
 # link. Run with SCAN_HOLD_MARGIN_PS above the links' slack, so that the stage
 # must put spare buffers in front of them. It is not part of a release.
 
-spare copy flop core_clk at spare_02_flop_0
+spare copy flop core_clk at spare_01_flop_0
 scan copy
 connect copy/D _2409_
 connect copy/QN new:eco_scan_drill_copy
