@@ -60,8 +60,9 @@ export EQUIV_JOB
 
 # Layout tool options beyond OpenROAD's commands, which the layout scripts
 # take from the environment. The tree builder balances for skew alone, since
-# it spends skew on data paths past its bound otherwise.
-PNR_CTS_ARGS = -max_skew 25 -no_timing
+# it spends skew on data paths past its bound otherwise, and keeps its wires
+# short so that branches far from the root arrive with the rest.
+PNR_CTS_ARGS = -max_skew 25 -no_timing -distance_between_buffers 30
 
 # testbench run of the RTL with the gate and macro probes, given the folder that holds files.f
 simulate_bench = $(SIMULATE) --cache $(1)/cache -f $(1)/files.f --top tmu_tb
