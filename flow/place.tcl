@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 foreach inst $port_buffers {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
       $net setDoNotTouch 1
     }
   }
