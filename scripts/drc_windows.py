@@ -14,27 +14,45 @@ BOUNDARY_LAYER = 235
 
 
 def window_of(path, die, columns, rows):
-    """Grid cell holding most shape centres of one window clip, with the runner-up's count."""
+    """Window of one clip: the grid cell holding most shape centres, else the middle of their spread.
+
+    Shapes larger than a window (supply straps, long wires) are left out. A window that a macro
+    covers holds few shapes of its own, so the clip's margins on either side can outnumber it;
+    there the middle of the 2nd to 98th percentile of the centres, which the margins flank
+    evenly, names the window.
+    """
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
     width = die[0] / columns
     height = die[1] / rows
     counts = {}
+    xs = []
+    ys = []
     for layer in layout.layer_indexes():
         if layout.get_info(layer).layer == BOUNDARY_LAYER:
             continue
         shapes = top.begin_shapes_rec(layer)
         while not shapes.at_end():
-            centre = shapes.shape().bbox().transformed(shapes.trans()).center()
-            cell = (int(centre.x * layout.dbu / width), int(centre.y * layout.dbu / height))
-            counts[cell] = counts.get(cell, 0) + 1
+            box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
             shapes.next()
+            if box.width() > width or box.height() > height:
+                continue
+            centre = box.center()
+            xs.append(centre.x)
+            ys.append(centre.y)
+            cell = (int(centre.x / width), int(centre.y / height))
+            counts[cell] = counts.get(cell, 0) + 1
     ranked = sorted(counts.items(), key=lambda item: -item[1])
     if not ranked:
         raise ValueError(f"{path} holds no shapes")
+    xs.sort()
+    ys.sort()
+    low = int(len(xs) * 0.02)
+    high = max(low, int(len(xs) * 0.98) - 1)
+    middle = (int((xs[low] + xs[high]) / 2 / width), int((ys[low] + ys[high]) / 2 / height))
     second = ranked[1][1] if len(ranked) > 1 else 0
-    return ranked[0][0], ranked[0][1], second
+    return ranked[0][0], ranked[0][1], second, middle
 
 
 def cell_windows(path, die, columns, rows):
@@ -139,10 +157,15 @@ def main():
             return 1
         found = []
         for clip in clips:
-            cell, count, second = window_of(clip, options.die, columns, rows)
-            if count < 2 * second:
-                print(f"drc_windows: FAIL {clip}: no clear window ({count} against {second} shapes)")
+            cell, count, second, middle = window_of(clip, options.die, columns, rows)
+            if count >= 2 * second and middle != cell:
+                print(f"drc_windows: FAIL {clip}: most shapes lie in {cell[0]},{cell[1]} "
+                      f"but their middle in {middle[0]},{middle[1]}")
                 return 1
+            if count < 2 * second:
+                print(f"drc_windows: {clip}: {count} against {second} shapes, "
+                      f"the window at their middle, {middle[0]},{middle[1]}")
+                cell = middle
             found.append(cell)
             covered[cell] = covered.get(cell, 0) + 1
         draws[folder] = found
