@@ -6,7 +6,8 @@ full pass, which added DR12 and DR13. The table gives each fault that a review s
 concrete case, and the fix made in the plan. DR14 to DR19 are the ways in which STATUS.dropped, added
 in metal for release 1.3, can go wrong. Their fixes and status are those of release 1.3. The 1.0 GHz
 speed grade of release 2.0 has its own rows, SG1 to SG16, in the section that follows, and SG16
-replaces the fix of DR19 for the new base layers.
+replaces the fix of DR19 for the new base layers. The compact outline of release 3.0 has CO1 to CO3
+and CR1 to CR7 in the last section.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +414,123 @@ run passed.
      - closed on the RTL: make gate-check passes, and its probe counts 43 drops in the dropped
        test, with one read and one clearing write in a drop cycle in the sweep. Sign-off's faults
        failed as they should, 18 of 18 (run release-2.0)
+
+The compact derivative
+----------------------
+
+Release 3.0 is release 2.0 in a die 10% smaller, with the RTL, bench, clocks, port budgets, macros
+and pin order of 2.0. CO1 to CO3 are the findings of the derivative's plan review. The arrangement
+that answered CO1 got a review of its own before its trial, by a reviewer who had no part in it and
+who read the requirements, the plan and the floorplan, region, grid, pin and spare scripts with a
+first placement: CR1 to CR7 are its findings. Runs compact-shakedown and compact-trial-1 to -3 are
+in runs/compact-trial.rst, and release-3.0 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - CO1
+     - The port band (12 µm), the B fronts (15 µm) and the B macros (33.25 µm) fix the lane band's
+       width and the A and C pairs its height. Shrunk to a 105.44 × 158.14 µm core, 2.0's
+       arrangement leaves the lanes 4,386 µm² of room, so their 4,000 µm² of own cells sit at 91%
+       against 71%.
+     - high (budget)
+     - The lanes' room, at least 5,640 µm² of fence, is the first figure of the floorplan. The A pair
+       moves above the B pair into the north-east corner, so only the C pair stands in the lane
+       band, and the port band and fronts are sized from what 2.0 placed in them (Entiat-TMU plan,
+       section The compact outline).
+     - the regions stage and the floorplan check of every lane fence; the trial's densities,
+       congestion, slack and loops
+     - closed: the eight lane fences hold 5,754.0 µm² with the lanes' own cells at 69.3 to 69.8%, the routed layout has no router marker, and every loop keeps +130.7 to +169.1 ps (run release-3.0)
+   * - CO2
+     - The spare grid starts 8.1 µm from the core's west edge at a 16.2 µm pitch. On the new core its
+       columns fall inside the lane fences and the B macros, so no cluster stands in the B front,
+       and a B feeder register lies 25 µm or more from a cluster against the 22 µm reach.
+     - medium (budget)
+     - The grid's columns run down the middle of each strip that the floorplan leaves for logic:
+       the port band, the front of every macro's pin edge and the room east of a macro or fence.
+       Fences keep their own clusters.
+     - make spare-map on the trial and on the release layout, and its fault
+     - closed: 50 clusters, the farthest register 18.95 µm away on the trial (compact-trial-3) and 18.44 µm on the release layout (run release-3.0)
+   * - CO3
+     - Release 2.0 has 645 west pins on M4 and 469 on M6. On about 154 µm between the edge
+       margins, 645 M4 pins at every fifth track need 154.6 µm, and the pin script moves pins off M6
+       in front of the new straps, so a pin check that compares layers with 2.0 fails.
+     - medium (budget)
+     - The pins keep 2.0's order at a target pitch of 0.138 µm, alternating M4 and M6 with two
+       tracks at least between pins of one layer, and the script tightens the pitch until the
+       lowest pin clears the 2 µm margin. The pin check holds the LEF's pins to 2.0's table in name,
+       edge and order.
+     - make pin-check against tests/cases/pins_release_2.0.tsv, make pin-check-bad, and the
+       floorplan check's pin edges and order
+     - closed: the 3.0 LEF has 645 west pins on M4 and 469 on M6 from 3.34 to 157.02 µm in 2.0's order, make pin-check passes on it and fails on the moved pin (run release-3.0)
+   * - CR1
+     - The dense M8 and M9 band over the lanes ended at the A pair's bottom (117.0 µm), as in 2.0,
+       but the lanes now reach the north edge: lane 3 and most of lane 4, 2,003 of the 5,754 µm² of
+       lane fence, lay under the 8 µm mesh.
+     - medium (budget)
+     - One mesh of 1.0 µm straps at a 4 µm pitch covers the whole core. The floorplan check now
+       fails any lane fence box that an M9 strap of either rail does not cross at least every
+       4 µm over its whole height.
+     - the floorplan check's supply/lane_mesh item, which failed on the first arrangement
+     - closed: compact-trial-1 and after pass it
+   * - CR2
+     - The bumps at x 3.73 and 103.73 µm landed on one VDD strap each, six of the nine VDD bumps,
+       because the 8 µm mesh left only one strap of the rail under those pads. The plan asks at
+       least two.
+     - medium (budget)
+     - The 4 µm mesh of CR1 puts two VDD straps under each west pad and three under each east
+       pad. flow/ir_drop.tcl writes the feed points again for sign-off.
+     - sign-off's ir check at the bump points of signoff/tmu.common.toml
+     - closed: sign-off's drop is VDD 1.32% and VSS 1.30% against 2.28% and 1.38% in release 2.0 (run release-3.0)
+   * - CR3
+     - The room east of A0 held 10.8 µm² of cells in 1,030 µm², and the ring node that the plan put
+       there was placed in B1's front, so ring_in_valid ran about 143 µm.
+     - medium (budget)
+     - A fence put the ring node into that room (compact-trial-1), but its core_clk registers
+       followed it to the point farthest from the core_clk pin and the register skew rose to
+       45.8 ps. The fence was taken out, the ring node stays in the B front as in 2.0, where its
+       ring_clk paths keep more than 1.7 ns, and the plan lists the room as the area that the A
+       pair's corner costs.
+     - the clock report of each trial; the ring paths in sign-off's slack
+     - closed: compact-trial-2 and -3
+   * - CR4
+     - The spare grid of the first commit left 388 registers farther than 22 µm from a cluster, in
+       the B front, the C channel (u_c0.rd_data[1], 29.9 µm) and the A channel
+       (u_sequencer.q_op[12], 29.0 µm).
+     - medium (budget)
+     - The column grid of CO2.
+     - make spare-map
+     - closed: every register within 22 µm, the farthest at 18.44 µm (run release-3.0)
+   * - CR5
+     - The floorplan check held 2.0's outline and 60%, and accepted an A pair on the north edge
+       anywhere, so it would pass 2.0's arrangement shrunk.
+     - low (budget)
+     - The check holds the compact outline, 67% placed and 69% routed, and A0 above B0 on the B
+       pair's pin line, with the lane mesh of CR1.
+     - the floorplan check, whose macros/a_above_b item fails on release 2.0's placement
+     - closed: passes on the trial and fails on 2.0's placement
+   * - CR6
+     - B0's write front held 183 µm² in 310 µm² of rows (59.2%), because the write registers that
+       feed both B macros sit there, and three to five hold buffers an input would take it to 78
+       to 90%.
+     - low (budget)
+     - Hold at FF after the tree is a figure of each trial, with the buffer count at each macro.
+       The macros' clocks, set early as in 2.0, leave B0 221 hold buffers (about 10 µm²) and B1
+       none.
+     - the macro hold report of every stage from the tree on, and sign-off's hold at FF
+     - closed: B0 takes 1 hold buffer and the other macros none, and hold at FF keeps +10.5 ps (run release-3.0)
+   * - CR7
+     - Runs cited in the plan had no record, the lane total and the trunk's area were misstated,
+       and the lowest west pin, scan_out[16] at y 3.024 µm, lay 0.056 µm inside the 2 µm margin.
+     - low (budget)
+     - runs/compact-trial.rst and the runs table record the runs, the plan gives 5,754.0 µm² and
+       267 µm², and the pin script tightens the pitch until the lowest pin clears the margin.
+     - the pin script's own error on a pin below the margin; the floorplan log's pin line
+     - closed: the lowest west pin stands at 3.344 µm

@@ -3,9 +3,10 @@ Entiat-TMU plan
 
 Entiat-TMU is the complex FP16 tile multiply unit of one server-CPU core for virtualized radio
 access. The die carries 32 copies, one for each core, so the block is hardened once in ASAP7 and its
-area counts 32 times. Release 2.0, which this plan describes, runs at 1.0 GHz (1.0 ns) at the SS
-corner. Release 1.3, built from commit bf78e30, is the 850 MHz part (1.176 ns) with the same
-outline, pins and modes.
+area counts 32 times. Release 3.0, which this plan describes, runs at 1.0 GHz (1.0 ns) at the SS
+corner in a die 10% smaller than that of release 2.0 (section The compact outline). Release 2.0,
+built from commit 395a887, is the same function and clock in 2.0's footprint, and release 1.3,
+built from commit bf78e30, the 850 MHz part (1.176 ns) in that footprint.
 
 Design
 ------
@@ -361,9 +362,17 @@ column is then shared out in whole rows, and the fences come out at 714.8 to 725
 in all, holding the lanes' own cells at 68.9 to 69.9% (run compact-trial). The completion fence of 1,082.6 µm²
 holds its cells at 65.2%.
 
+The west pins keep release 2.0's order. Over the 153.95 µm between the 2 µm margins they alternate
+between M4 and M6 at a target pitch of 0.1380 µm, with at least two tracks between pins of one
+layer (0.096 µm on M4, 0.128 µm on M6), and a pin whose M6 track lies in front of an M6 strap goes
+on M4. The pin script tightens the target pitch until the lowest pin clears the bottom margin. In
+release 3.0 the pins run from 157.02 down to 3.34 µm, 645 on M4 and 469 on M6, as in 2.0.
+
 Placement with the spares is expected at about 66% of the core, against 59% in release 2.0, since
-the same cells stand in 10% less area. The trial placement of the 2.0 netlist in this arrangement
-(run compact-trial) sets the floorplan check's bounds.
+the same cells stand in 10% less area. The trial placements of the 2.0 netlist in this arrangement
+(runs/compact-trial.rst) set the floorplan check's bounds: placement with the spares at most 67%
+(trial 65.77%) and the routed layout at most 69% (66.65% at global route), where no lane fence was
+congested and the tightest gcells, at 114%, lay in the B front where the read windows meet.
 
 
 Clocking
@@ -381,8 +390,10 @@ and nets. Setup is met at SS (0.63 V, 100 °C), and hold at SS, TT and FF. The d
 tmu as its only level, so the timing of tmu is the flat timing and no level budgets are needed.
 Hold at the macro pins takes the buffers planned under Floorplan.
 
-The clock tree is built with a skew bound of 25 ps, 2.5% of the period, and release 2.0 has 24.9 ps
-among its registers at SS (run release-2.0), within the bound by 0.1 ps. Sign-off's clock check
+The clock tree is built with a skew bound of 25 ps, 2.5% of the period, for skew alone and with its
+cells at most 30 µm apart. Release 3.0 has 19.7 ps among its registers at SS and 12.6 ps at FF, at
+a mean insertion delay of 232.7 ps (run release-3.0). Release 2.0 had 24.9 ps at 179.6 ps, and
+the compact outline's timing-driven tree reached 35.5 ps (runs/compact-trial.rst). Sign-off's clock check
 holds the port registers within 5% of the period or 30 ps of their mean arrival on ASAP7. RTL work
 goes on until the placed slack at SS, with scan flops, clock gates, OCV and uncertainty, is +30 ps
 or better, because the tree adds about 21 ps of skew and layouts of one netlist scatter by about
@@ -445,15 +456,16 @@ about 605 ps and placement keeps the rest for wires and buffers. Every lane's lo
 or more at SS with OCV, with no exception on any loop path. The loop did not change from release
 1.3, where it had +271.0 ps or more, so the shorter period alone takes it to about +95 ps. The
 per-lane loop report gives the slack of every lane. In release 2.0 it reads, at SS with 5% OCV, no
-exception and sign-off's parasitics (run release-2.0):
+exception and sign-off's parasitics (run release-3.0):
 
-==========  =====  ======  ======  ======  ======  ======  =====  ======
-Lane        0      1       2       3       4       5       6      7
-==========  =====  ======  ======  ======  ======  ======  =====  ======
-Slack (ps)  +91.4  +109.9  +107.1  +135.6  +115.8  +125.4  +81.1  +108.2
-==========  =====  ======  ======  ======  ======  ======  =====  ======
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+Lane        0       1       2       3       4       5       6       7
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+Slack (ps)  +130.7  +151.9  +147.0  +163.9  +148.8  +137.7  +169.1  +159.2
+==========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The worst loop, lane 6, keeps +81.1 ps against the +50 ps that the grade must keep.
+The worst loop, lane 0, keeps +130.7 ps against the +50 ps that the grade must keep. Release 2.0
+kept +81.1 ps in lane 6; the 3.0 tree matches the leaves of each lane's accumulator better.
 
 The only crossings are the two reset synchronizers and the four-phase handshake between the ring
 node and the ring registers. The handshake holds address, write flag and data stable while the
@@ -530,6 +542,8 @@ drop, release 1.3 at 850 MHz                      VDD 2.51%, VSS 1.97% (release-
 drop, the 1.3 grid at 1.0 GHz                     2.965% (grade-carry-save)
 logic, release 2.0 at the workload                22.38 mW (release-2.0)
 drop, release 2.0                                 VDD 2.28%, VSS 1.38% (release-2.0)
+logic, release 3.0 at the workload                21.71 mW (release-3.0)
+drop, release 3.0, 4 µm mesh over the core        VDD 1.32%, VSS 1.30% (release-3.0)
 ================================================  ==================================
 
 ``make power-breakdown`` divides the logic power of release 2.0 at the workload by kind of cell
@@ -560,7 +574,9 @@ the straps of each rail covering 12.5 to 25% of each layer and 25 to 40% over th
 M9 at the 0.40 Ω a square of M7, because the kit gives no figure for them. Sign-off's drop on the
 routed layout, at the measured logic power of the workload, replaces it. In release 2.0 that drop
 is 15.98 mV (2.28%) on VDD and 9.64 mV (1.38%) on VSS, and the worst VDD terminals are those of C1
-and then C0 (run release-2.0).
+and then C0 (run release-2.0). In release 3.0, with the same power in 10% less area, it is 9.27 mV
+(1.32%) on VDD at C1 and 9.11 mV (1.30%) on VSS at C0, because the 4 µm mesh covers the whole core
+and every pad lands on two or more straps (run release-3.0).
 
 Spares
 ------
@@ -592,23 +608,26 @@ ties.
 Every register has a cluster within 22 µm, measured as the Manhattan distance from the register's
 origin to the cluster's centre. Each fence box is divided into as few equal parts as keep every
 point of a part within 20 µm of the part's centre, which leaves 2 µm for the cluster's legal place,
-and each part gets a cluster: two in each of lanes 1, 2, 5 and 6, three in lanes 3 and 4 and four in
-lanes 0 and 7, whose boxes include the strips beside the A and C macros, and three in the completion
-unit. A cluster in a fence joins the fence's group. Outside the fences the clusters stand on a grid
-of 16.2 µm, and points over a fence or a macro are dropped: ten in the port band, eight along the B
-fronts, where the tile write unit, the C read unit and the ring node sit, four above and four below
-the B macros, and two in each of the A and C channels. In release 2.0 the larger completion fence
-covers one of these grid points, so the grid leaves 29 and there are 54 clusters (55 in release
-1.3). Each is placed at the nearest legal place to its point, clear of taps and macro halos, within
-6 µm, and the placed cells around it are legalized again (they moved 1 µm at most). In release 2.0
-the farthest register, u_sequencer.lane_valid, lies 20.87 µm from cluster 27 (run release-2.0).
+and each part gets a cluster. A cluster in a fence joins the fence's group. Outside the fences the
+clusters stand on columns that follow the floorplan's strips, at the 16.2 µm pitch along each
+column: one down the middle of the port band, one in the front of every macro's pin edge over that
+macro's height, and one in each room between a macro or fence and the core's east edge. Points over
+a fence or a macro are dropped. In release 3.0 that gives 50 clusters: four in lane 0, three in
+lanes 4 and 7, two in each other lane, three in the completion unit, ten in the port band, six in
+the B front, three in each of the A and C channels, three in the room east of A0 and two in the
+strip east of the completion fence. Each is placed at the nearest legal place to its point, clear
+of taps and macro halos, within 6 µm, and the placed cells around it are legalized again (they
+moved 1 µm at most). In the compact trial the farthest register, u_c_read.word[2], lies 18.95 µm
+from cluster 19 (run compact-trial-3). Release 2.0 had 54 clusters on a grid that started at the
+core's west edge, and on the compact core that grid left no cluster in the B front and 388
+registers out of reach (Entiat-TMU design review, CO2 and CR4).
 
 Every input of a spare gate hangs on the tie cell of its row, and its output stays open. The spare
 flop's D, SI and SE are tied low too. Its clock pin is on the clock net that most of the registers
 nearest to its cluster hang on before the tree is built, so that a fix to those registers finds
 their clock: the lane's gated clock in each lane fence, the gated clocks of the completion, tile
 write, C read and feeder units beside them, ring_clk at the ring node, and the free-running core_clk
-elsewhere. In release 2.0, 52 spare flops are on core_clk and 2 on ring_clk. The tree builder then
+elsewhere. In release 3.0, 48 spare flops are on core_clk and 2 on ring_clk. The tree builder then
 balances the spare flops with the registers around them. The spare flops are on no scan chain. The
 chains are stitched and balanced in placement, before the spares go in, and an unused spare only
 holds 0. A spare flop that a fix takes becomes a non-scan register, which the fix's record names;
@@ -621,9 +640,9 @@ the kind and an index (spare_29_inv_1). The cell count, the Vt mix and the power
 apart, and ``make spare-map`` writes the spare map of the routed layout (instance, kind, place,
 region, clock and whether it is free) to views/tmu_spares.tsv.
 
-The 54 clusters hold 702 cells, about 1.2% of the standard-cell area, which is the usual order for
+The 50 clusters hold 650 cells, about 1.1% of the standard-cell area, which is the usual order for
 a block that may need several small fixes in each unit in its life. They add 0.4 points of
-utilization (58.64% to 59.04% in release-2.0). In release 1.2 the 55 clusters leaked 0.08 µW
+utilization (65.35% to 65.77% in compact-trial-3, 58.64% to 59.04% in release-2.0). In release 1.2 the 55 clusters leaked 0.08 µW
 at TT and drew 43 µW at the workload at 850 MHz, nearly all of it the flops' clock pins, and the
 tree's cells for them are counted with the tree (run release-1.2).
 
@@ -689,53 +708,50 @@ checkout to GDS and runs all of these.
 As built
 --------
 
-Release 2.0 is built on new base layers from the RTL under rtl/. The table gives the measured
-figures of its release run release-2.0, sign-off of commit 2401fb6 from a clean clone, with those of
-release-1.3 beside them. The outline is frozen at the figures of RTL freeze, and the die area is a
-limit of the specification.
+Release 3.0 is built on new base layers from the RTL under rtl/, which is that of release 2.0. The
+table gives the measured figures of its release run release-3.0, sign-off of commit d58a660 from a
+clean clone, with those of release-2.0 beside them. The die area is a limit of the specification.
 
 ======================================  ===================================  ===========================
-Figure                                  Release 2.0 (release-2.0)            Release 1.3 (release-1.3)
+Figure                                  Release 3.0 (release-3.0)            Release 2.0 (release-2.0)
 ======================================  ===================================  ===========================
-core_clk                                1.0 ns                               1.176 ns
-die                                     113.40 × 169.02 µm                   the same
-core                                    111.24 × 166.86 µm, 1.5 times as     the same
-                                        tall as wide
-cells at synthesis, placed cells        40,071 with 8,016 flops,             38,681 with 7,767 flops,
-                                        44,899 placed                        42,778 placed
-utilization                             59.04% at placement with the         58.2% at placement with
-                                        spares, 59.87% routed                the spares, 58.8% routed
-lane fences                             69.8 to 70.7% of own cells, 72.0     69.3 to 70.1%
-                                        to 73.0% with added buffers
-completion fence                        70.3% of own cells, 1,004.6 µm²      no figure here
-spare cells                             702 in 54 clusters                   715 in 55 clusters
-setup slack at SS                       +58.3 ps                             +78.2 ps
-hold slack at FF                        +10.5 ps                             +11.3 ps
-core_clk insertion delay at SS          179.6 ps                             165.6 ps
+core_clk                                1.0 ns                               the same
+die                                     107.46 × 160.11 µm, 17,205.4 µm²     113.40 × 169.02 µm
+core                                    105.30 × 157.95 µm                   111.24 × 166.86 µm
+cells at synthesis, placed cells        40,071 with 8,016 flops,             the same netlist,
+                                        44,549 placed                        44,899 placed
+utilization                             65.73% at placement with the         59.04% and 59.87%
+                                        spares, 66.58% routed
+lane fences                             5,754.0 µm², 69.3 to 69.8% of own    5,719 µm², 69.8 to 70.7%
+                                        cells
+completion fence                        65.2% of own cells, 1,082.6 µm²      70.3%, 1,004.6 µm²
+spare cells                             650 in 50 clusters                   702 in 54 clusters
+setup slack at SS                       +64.5 ps                             +58.3 ps
+hold slack at FF                        +10.5 ps                             +10.5 ps
+core_clk insertion delay at SS          232.7 ps                             179.6 ps
+register skew at SS                     19.7 ps                              24.9 ps
 router markers                          0                                    0
-threshold flavours, scan chains         RVT 91.1%, LVT 7.4%, SLVT 1.5%,      RVT 92.2%, LVT 6.3%,
-                                        16 chains of 497 or 498 and 1 of     SLVT 1.5%, 16 chains of
-                                        59                                   481 or 482 and 1 of 59
-accumulate loop slack at SS             +81.1 to +135.6 ps                   +271.0 to +319.8 ps
-logic power at the workload             22.38 mW                             18.64 mW
-power at the workload                   63.63 mW, 41.25 mW of it in the      53.8 mW, 35.2 mW of it in
-                                        macros (estimate)                    the macros (estimate)
-static drop                             VDD 2.28%, VSS 1.38%                 VDD 2.51%, VSS 1.97%
+threshold flavours, scan chains         RVT 86.9%, LVT 11.2%, SLVT 1.9%,     RVT 91.1%, LVT 7.4%,
+                                        16 chains of 497 or 498 and 1 of     SLVT 1.5%, the same
+                                        59                                   chains
+accumulate loop slack at SS             +130.7 to +169.1 ps                  +81.1 to +135.6 ps
+logic power at the workload             21.71 mW                             22.38 mW
+power at the workload                   62.96 mW, 41.24 mW of it in the      63.63 mW, 41.25 mW of it
+                                        macros (estimate)                    in the macros
+static drop                             VDD 1.32%, VSS 1.30%                 VDD 2.28%, VSS 1.38%
 ======================================  ===================================  ===========================
 
-Every check of sign-off and of the project passed in release-2.0. Equivalence proved all 8,016
+Every check of sign-off and of the project passed in release-3.0. Equivalence proved all 8,016
 registers and 527 outputs of the released netlist equal to the synthesized one. Against the RTL it
-proved 7,705 registers, and the other 311 compare points, in the completion unit, showed no
+proved 7,706 registers, and the other 310 compare points, in the completion unit, showed no
 difference in 64 random runs of 20,000 cycles. The bench passed its 16 runs on the RTL and 24 of 24
-gate-level runs on both netlists, from three random starts and from all ones, with 100% of 526
-lines and 222 branches covered. The mutant checks caught 29 of 30 and 19 of 20. The bench misses
-the two survivors, a lane gate's enable stuck at 1 and rd_valid stuck at 1 into b_rd_en, and
-``make gate-check`` catches both through the faults lane3_gate_open and b0_read_idle. DRC judged
-no marker, the draw holds 34,488 stock markers in 13 rules with none of M8.S.8 or M9.S.8, and LVS
-is clean.
+gate-level runs on both netlists, with 100% of 526 lines and 222 branches covered. The mutant
+checks caught 29 of 30 and 19 of 20, the same two survivors as in 2.0, which ``make gate-check``
+catches. DRC judged no marker, the draw holds 33,765 stock markers in 13 rules, and LVS is clean.
 
-The weak points are these. The register skew of 24.9 ps is 0.1 ps inside its bound, the worst loop
-keeps +81.1 ps where release 1.3 kept +271.0 ps, and logic power is 0.62 mW under its goal.
+The weak points are these. The room east of A0 holds only taps and spares, the tree's insertion
+delay is 53 ps longer than 2.0's, and DRC is sampled (runs/release-3.0.rst lists the windows that
+no draw reached).
 
 Release 2.0 changes the RTL of release 1.3 in four places: STATUS.dropped is in the RTL on the ring
 registers' gated clock, the completion unit has a seventh stage, the lanes load their result from
@@ -761,6 +777,6 @@ in the lanes: first synthesis mapped the eight of them into 24,480 cells against
 removed for size. The Floorplan table stays as the record of what was assumed, and the cell-count
 check still holds the block to the 51,000 of the estimate, as its ceiling.
 
-The M8 and M9 mesh stands at an 8 µm pitch, and 4 µm over the lanes, and each bump feeds the M9
-straps under its pad at points 4 µm apart. With one feed point a bump and a 12 µm mesh the drop
+The M8 and M9 mesh stands at a 4 µm pitch over the whole core (an 8 µm pitch, and 4 µm over the
+lanes, up to release 2.0), and each bump feeds the M9 straps under its pad at points 4 µm apart. With one feed point a bump and a 12 µm mesh the drop
 read 4.70%, as DR10 foresaw (runs/signoff-clean-checkout.rst).
