@@ -39,7 +39,7 @@ $(FLOOR_DIR)/$(TOP).def: $(FLOOR_DIR)/inputs.sha256
 swap: $(SWAP_DIR)/$(TOP).def
 
 $(SWAP_DIR)/inputs.sha256: $(FLOOR_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/scan_swap.tcl $(FLOW_COMMON) $(FLOOR_DIR)/$(TOP).def
+	@$(STAMP) $@ '$(PNR)' flow/scan_swap.tcl $(FLOW_COMMON) $(FLOOR_DIR)/$(TOP).def $(FLOOR_DIR)/$(TOP).odb
 
 $(SWAP_DIR)/$(TOP).def: $(SWAP_DIR)/inputs.sha256
 	$(call run_stage,swap,flow/scan_swap.tcl,$(SWAP_DIR),STAGE_INPUT=$(FLOOR_DIR)/$(TOP).odb)
@@ -49,7 +49,7 @@ $(SWAP_DIR)/$(TOP).def: $(SWAP_DIR)/inputs.sha256
 regions: $(REGION_DIR)/$(TOP).def
 
 $(REGION_DIR)/inputs.sha256: $(SWAP_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/regions.tcl $(FLOW_COMMON) $(SWAP_DIR)/$(TOP).def
+	@$(STAMP) $@ '$(PNR)' flow/regions.tcl $(FLOW_COMMON) $(SWAP_DIR)/$(TOP).def $(SWAP_DIR)/$(TOP).odb
 
 $(REGION_DIR)/$(TOP).def: $(REGION_DIR)/inputs.sha256
 	$(call run_stage,regions,flow/regions.tcl,$(REGION_DIR),STAGE_INPUT=$(SWAP_DIR)/$(TOP).odb)
@@ -60,7 +60,7 @@ place: $(PLACED_DEF)
 
 $(PLACE_DIR)/inputs.sha256: $(REGION_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
 	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
-	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(REGION_DIR)/$(TOP).def
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(REGION_DIR)/$(TOP).def $(REGION_DIR)/$(TOP).odb
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,flow/place.tcl,$(PLACE_DIR),STAGE_INPUT=$(REGION_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -76,7 +76,7 @@ SPARE_DEF = $(SPARE_DIR)/$(TOP).def
 spares: $(SPARE_DEF)
 
 $(SPARE_DIR)/inputs.sha256: $(PLACED_DEF) FORCE
-	@$(STAMP) $@ '$(PNR)' flow/spares.tcl $(FLOW_COMMON) $(PLACED_DEF)
+	@$(STAMP) $@ '$(PNR)' flow/spares.tcl $(FLOW_COMMON) $(PLACED_DEF) $(PLACE_DIR)/$(TOP).odb
 
 $(SPARE_DEF): $(SPARE_DIR)/inputs.sha256
 	$(call run_stage,spares,flow/spares.tcl,$(SPARE_DIR),STAGE_INPUT=$(PLACE_DIR)/$(TOP).odb)
@@ -87,7 +87,7 @@ $(SPARE_DEF): $(SPARE_DIR)/inputs.sha256
 place-report: $(PLACE_DIR)/timing_summary.rpt
 
 $(PLACE_DIR)/report.sha256: $(PLACED_DEF) FORCE
-	@$(STAMP) $@ '$(PNR)' flow/timing_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(PLACED_DEF)
+	@$(STAMP) $@ '$(PNR)' flow/timing_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(PLACED_DEF) $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/timing_summary.rpt: $(PLACE_DIR)/report.sha256
 	$(call run_stage,place_report,flow/timing_report.tcl,$(PLACE_DIR),STAGE_INPUT=$(PLACE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -97,7 +97,7 @@ $(PLACE_DIR)/timing_summary.rpt: $(PLACE_DIR)/report.sha256
 drop: $(DROP_DIR)/ir_drop.rpt
 
 $(DROP_DIR)/inputs.sha256: $(PLACED_DEF) FORCE
-	@$(STAMP) $@ '$(PNR)' flow/ir_drop.tcl $(FLOW_COMMON) $(PLACED_DEF)
+	@$(STAMP) $@ '$(PNR)' flow/ir_drop.tcl $(FLOW_COMMON) $(PLACED_DEF) $(PLACE_DIR)/$(TOP).odb
 
 $(DROP_DIR)/ir_drop.rpt: $(DROP_DIR)/inputs.sha256
 	$(call run_stage,drop,flow/ir_drop.tcl,$(DROP_DIR),STAGE_INPUT=$(PLACE_DIR)/$(TOP).odb)
@@ -140,7 +140,7 @@ cts: $(CTS_DIR)/$(TOP).def
 
 $(CTS_DIR)/inputs.sha256: $(SPARE_DEF) $(WORKLOAD_VCD) FORCE
 	@$(STAMP) $@ '$(PNR) $(PNR_CTS_ARGS) $(AREA_PER_POWER)' flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
-	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(SPARE_DEF)
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(SPARE_DEF) $(SPARE_DIR)/$(TOP).odb
 
 $(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha256
 	$(call run_stage,cts,flow/cts.tcl,$(CTS_DIR),STAGE_INPUT=$(SPARE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) \
@@ -156,7 +156,7 @@ grt: $(GRT_DIR)/$(TOP).def
 
 $(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
 	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
-	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(CTS_DIR)/$(TOP).def
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(CTS_DIR)/$(TOP).def $(CTS_DIR)/$(TOP).odb
 
 $(GRT_DIR)/$(TOP).def: $(GRT_DIR)/inputs.sha256
 	$(call run_stage,grt,flow/global_route.tcl,$(GRT_DIR),STAGE_INPUT=$(CTS_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -170,7 +170,7 @@ ROUTE_DIR = $(BUILD)/$(TOP)/route
 route: $(ROUTE_DIR)/$(TOP).def
 
 $(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/$(TOP).def FORCE
-	@$(STAMP) $@ '$(PNR)' flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(GRT_DIR)/$(TOP).def
+	@$(STAMP) $@ '$(PNR)' flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(GRT_DIR)/$(TOP).def $(GRT_DIR)/$(TOP).odb
 
 $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha256
 	$(call run_stage,route,flow/route.tcl,$(ROUTE_DIR),STAGE_INPUT=$(GRT_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -185,7 +185,7 @@ eco: $(ECO_DIR)/$(TOP).def
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).def $(WORKLOAD_VCD) FORCE
 	@$(STAMP) $@ '$(PNR) $(AREA_PER_POWER)' flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) \
-	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(ROUTE_DIR)/$(TOP).def
+	  $(PNR_HOOK_FILES) $(WORKLOAD_VCD) $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).odb
 
 $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,eco,flow/eco.tcl,$(ECO_DIR),STAGE_INPUT=$(ROUTE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -215,7 +215,7 @@ finish: $(FINISH_DEF)
 
 $(FINISH_DIR)/inputs.sha256: $(FINAL_INPUT)/$(TOP).def FORCE
 	@$(STAMP) $@ '$(PNR) $(STREAM_GDS)' flow/finish.tcl flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
-	  $(FLOW_SDC_FILES) $(FINAL_INPUT)/$(TOP).def
+	  $(FLOW_SDC_FILES) $(FINAL_INPUT)/$(TOP).def $(FINAL_INPUT)/$(TOP).odb
 
 $(FINISH_DEF) $(FINISH_DIR)/$(TOP).gds $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef &: $(FINISH_DIR)/inputs.sha256
 	$(call run_stage,finish,flow/finish.tcl,$(FINISH_DIR),STAGE_INPUT=$(FINAL_INPUT)/$(TOP).odb FLOW_SDC=$(FLOW_SDC))
@@ -265,7 +265,7 @@ handoff: handoff-views handoff-loops
 handoff-views: $(VIEW_FILES:%=$(HANDOFF_DIR)/%) $(HANDOFF_COPIES:%=$(HANDOFF_DIR)/%) $(SPARE_MAP) $(SCAN_DESCRIPTION)
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
-	@$(STAMP) $@ '$(PNR) $(VIEW_HEADER)' flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) $(FINAL_DEF)
+	@$(STAMP) $@ '$(PNR) $(VIEW_HEADER)' flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb
 
 # constraints of the timing views, without the port drivers
 $(VIEW_SDC): $(HANDOFF_DIR)/inputs.sha256
@@ -512,7 +512,7 @@ FINAL_DROP_DIR = $(FINAL_DIR)/drop
 final-drop: $(FINAL_DROP_DIR)/ir_drop.rpt
 
 $(FINAL_DROP_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
-	@$(STAMP) $@ '$(PNR)' flow/ir_drop.tcl $(FLOW_COMMON) $(FINAL_DEF)
+	@$(STAMP) $@ '$(PNR)' flow/ir_drop.tcl $(FLOW_COMMON) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb
 
 $(FINAL_DROP_DIR)/ir_drop.rpt: $(FINAL_DROP_DIR)/inputs.sha256
 	$(call run_stage,drop,flow/ir_drop.tcl,$(FINAL_DROP_DIR),STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb)
@@ -613,7 +613,7 @@ $(ECO_METAL_DIR)/inputs.sha256: $(FINISH_DEF) FORCE
 	@test -n "$(ECO)" || { echo "eco-metal: FAIL, name the change with ECO=eco/NAME"; exit 1; }
 	@$(STAMP) $@ '$(PNR) $(STREAM_GDS) $(SCAN_HOLD_MARGIN_PS)' flow/eco_metal.tcl tests/scan/scan_chains.py \
 	  flow/corners.tcl flow/stream_gds.py $(FLOW_COMMON) \
-	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF)
+	  $(FLOW_SDC_FILES) $(ECO)/change.eco $(FINISH_DEF) $(FINISH_DIR)/$(TOP).odb
 
 $(ECO_METAL_DIR)/$(TOP).def $(ECO_METAL_DIR)/$(TOP).gds $(ECO_METAL_DIR)/$(TOP).v $(ECO_METAL_DIR)/$(TOP).spef &: \
   $(ECO_METAL_DIR)/inputs.sha256
