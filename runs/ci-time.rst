@@ -48,3 +48,9 @@ the same in every run.
 A failed line still fails CI. With ``make ci CI_JOBS=bad`` sign-off refused the core count at once,
 the other two lines ran to their end and passed, and the target closed with ``ci: FAIL: function``
 and a non-zero exit.
+
+On the code of release 3.0 (commit d58a660, the compact outline) ``CI=true bash .ci/run`` with an
+empty HOME from a fresh clone passed in 9.3 minutes (run ci-compact), with two DRC draws of 2 cores
+each running beside it.
+After the stage stamps took in each stage's database (commit e7f41c2), the same command passed in
+8.9 minutes (run ci-compact-stamps), and its placed DEF equalled that of the development build.

@@ -49,3 +49,16 @@ ci-function-10,ci,,,,,,,,ci-time.rst
 ci-parallel-8,ci,,,,,,,,ci-time.rst
 ci-parallel-10,ci,,,,,,,,ci-time.rst
 ci-head,ci,,,,,,,,ci-time.rst
+compact-content,placement of 2.0 in 2.0's floorplan,,,,,,6490.7,,compact-trial.rst
+compact-shakedown,global route,42.8,0,10.1,0,,6587.7,,compact-trial.rst
+compact-trial-1,global route,58.2,0,10.8,0,,,,compact-trial.rst
+compact-trial-2,global route,39.5,0,10.7,0,,,,compact-trial.rst
+compact-trial-3,global route,44.3,0,10.6,0,,,,compact-trial.rst
+compact-dev-1,signoff partial,51.6,0,12.7,0,0,6628.9,21.62,compact-trial.rst
+compact-port-buffers,finish,47.7,0,11.5,0,0,,,release-3.0.rst
+compact-tree-30,finish,61.6,0,10.7,0,0,,,release-3.0.rst
+ci-compact,ci,,,,,,,,ci-time.rst
+release-3.0,release,64.5,0,10.5,0,0,6614.6,21.71,release-3.0.rst
+eco-drill-3.0,eco signoff,64.5,0,10.5,,0,,,release-3.0.rst
+drc-draws-3.0,drc seeds 2 to 12,,,,,0,,,release-3.0.rst
+ci-compact-stamps,ci,,,,,,,,ci-time.rst
