@@ -297,18 +297,18 @@ therefore the lanes' room: at least 5,640 µm² of lane fence, so that each lane
 4,002 µm² in all) stay at or under 71%. The rest comes from the areas that 2.0 placed sparsely. A
 placement of the 2.0 netlist in 2.0's floorplan (run compact-content) measured them:
 
-====================================  ==========  ==========  =======  =============================
-Area in release 2.0                   Size (µm²)  Cells (µm²) Filled   Held mostly
-====================================  ==========  ==========  =======  =============================
-port band, 12 µm                      2,002       953         47.6%    tile write 575, C read 238,
-                                                                       port registers 122
-B front beside the B pair, 14.25 µm   1,335       385         28.9%    feeder 136, tile write 109,
-                                                                       ring registers and node 89
-A channel, 15 µm                      630         97          15.4%    tile write 60, feeder 18
-C channel, 15 µm                      504         149         29.5%    C wrappers 52, C read 39
-corner above the B pair               1,227       15          1.2%     taps, ring reset synchronizer
-completion fence                      1,005       702         69.9%    completion unit
-====================================  ==========  ==========  =======  =============================
+====================================  ==========  ===========  =======  =============================
+Area in release 2.0                   Size (µm²)  Cells (µm²)  Filled   Held mostly
+====================================  ==========  ===========  =======  =============================
+port band, 12 µm                      2,002       953          47.6%    tile write 575, C read 238,
+                                                                        port registers 122
+B front beside the B pair, 14.25 µm   1,335       385          28.9%    feeder 136, tile write 109,
+                                                                        ring registers and node 89
+A channel, 15 µm                      630         97           15.4%    tile write 60, feeder 18
+C channel, 15 µm                      504         149          29.5%    C wrappers 52, C read 39
+corner above the B pair               1,227       15           1.2%     taps, ring reset synchronizer
+completion fence                      1,005       702          69.9%    completion unit
+====================================  ==========  ===========  =======  =============================
 
 The port band is nearly half full, because the tile write staging and the C read unit sit between
 the pins and the lanes, so it narrows by 1 µm only, to 11 µm (1,737 µm², 55% at 2.0's content). The
