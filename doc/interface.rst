@@ -12,7 +12,8 @@ Ports
 
 Every transfer is a valid and ready handshake. A transfer completes at a rising edge of the port's
 clock at which valid and ready are both high. A sender holds valid and the data stable until the
-transfer completes, and valid never waits for ready. The block follows the same rules on its outputs.
+transfer completes, and valid never waits for ready. A sender may drop valid while the domain of its
+port is in reset. The block follows the same rules on its outputs.
 
 Core clock domain, all on the west edge:
 
@@ -106,9 +107,11 @@ bits 15:0 and the imaginary part in bits 31:16. With zero set, the stored C is n
 its place.
 
 An instruction issues when it is at the head of the queue, CTRL.enable is set, and its banks are
-free as described under Ordering. It reads A and B for 512 core_clk cycles and retires when its last
-C word is written. Each retire adds one to ICOUNT. Back-to-back instructions on ping-pong buffers
-retire at most 520 cycles apart.
+free as described under Ordering. It reads A and B for 16 × 256/LANES core_clk cycles and retires
+when its last C word is written. LANES is the number of lanes, 8 in every release, and a figure in
+parentheses is its value at 8 lanes: an instruction reads for 512 cycles. Each retire adds one to
+ICOUNT. Back-to-back instructions on ping-pong buffers retire at most 16 × 256/LANES + 8 cycles
+apart (520). The latency from acceptance to retire is not specified.
 
 An op with a reserved opcode takes its place in the queue and is dropped when it reaches the head.
 It holds no bank, writes nothing, sets neither STATUS.invalid nor STATUS.overflow and is not counted
@@ -154,10 +157,10 @@ each buffer. Transfers accepted at the same edge are ordered tile write first, t
 
 * An op issues only when every tile write accepted before it to one of its buffers is in the macro,
   and every C read accepted before it from its C bank has read its row out of the macro.
-* A tile write or C read that names a buffer used by an accepted op that has not released it waits
-  in its staging until the buffer is released. The A and B buffers are released after the op's last
-  read of them, the C buffer at retire. A later transfer to another buffer waits behind it, because
-  each staging is in order.
+* A tile write or C read that names a buffer used by an op accepted before it that has not released
+  it waits in its staging until the buffer is released. The A and B buffers are released after the
+  op's last read of them, the C buffer at retire. A later transfer to another buffer waits behind
+  it, because each staging is in order.
 * Tile writes and C reads of one C buffer keep their acceptance order. A C read returns the data of
   every tile write to its row accepted before it and of none accepted after it, whatever cr_ready
   does. The C macro never sees a read and a write of one address at the same edge.
@@ -184,9 +187,10 @@ Byte  Field        Meaning
 
 A node receives a whole packet before it sends it on. A packet with hop 0 is performed here: the
 node clears done, crosses the access into the core clock domain, and sets done in the reply only if
-the core performed the access. A read reply carries the register's value, or 0 if not done. A write
-reply carries the write data unchanged. Every other packet is sent on with hop − 1 and its other
-bytes unchanged. Packets leave the node in the order they arrived.
+the core performed the access, and its reply leaves with hop 0xFF. A read reply carries the
+register's value, or 0 if not done. A write reply carries the write data unchanged. Every other
+packet is sent on with hop − 1 and its other bytes unchanged. Packets leave the node in the order
+they arrived.
 
 While the node holds a packet, ring_in_ready is low, so the ring stalls while an access crosses the
 clock boundary. A byte with start high always begins a new packet: a partial packet is dropped with
@@ -204,8 +208,11 @@ Address   Register  Bits                                 Access        Reset
 
 Bits not listed read as 0. Clearing CTRL.clock-gate enable holds every clock gate of the block open.
 
-Each access is performed in one core_clk cycle. That cycle depends only on when the packet arrives,
-not on whether it reads or writes. A read returns the register as it stood before the cycle's flag
+Each access is performed in one core_clk cycle. The node raises its request at the first ring_clk
+edge after the one that takes the packet's last byte, and two flops in the core domain take it, so
+the cycle ends at the third core_clk edge after that ring_clk edge, or at the fourth if the first
+one samples the request as it changes. The cycle thus depends only on when the packet arrives, not
+on whether it reads or writes. A read returns the register as it stood before the cycle's flag
 events and retire. A write is combined with the events of its cycle as follows:
 
 * A flag that is set in the same cycle as a write that clears it stays set, so no event is lost.
@@ -221,7 +228,7 @@ and bit 2 of STATUS reads 0 there. Release 1.3 and later have it, with the behav
 Clock gates and macro enables
 -----------------------------
 
-The block has 13 clock gates on core_clk: one for each of the eight lanes, and one each for the
+The block has LANES + 5 clock gates on core_clk (13): one for each lane, and one each for the
 operand feeder, the completion unit, the tile write staging, the C read staging and the ring
 registers. CTRL and the op queue sit on the free-running clock. ring_clk has no gate. Each gate
 passes a rising edge of core_clk when its enable was high in the cycle before that edge. The ring
@@ -231,13 +238,15 @@ opcode, and a retire.
 
 With CTRL.clock-gate enable set (its reset value), scan_en low and the core reset low:
 
-* G1. The eight lane gates pass the same edges.
-* G2. The feeder gate passes one edge for each cycle in which an instruction reads A and B: 512
-  edges for each instruction with opcode 0 or 1, and none for an op with a reserved opcode.
-* G3. Once the block has accepted no op, no tile-write beat, no C read request and no ring packet
-  for 4,096 core_clk cycles, no gate passes an edge until it accepts the next one. The 4,096 cycles
-  cover the four instructions that the queue, the reads and the completion unit can hold (4 × 512
-  cycles) with the staged transfers behind them.
+* G1. The lane gates pass the same edges.
+* G2. The feeder gate passes one edge for each cycle in which an instruction reads A and B: 16 ×
+  256/LANES edges (512) for each instruction with opcode 0 or 1, and none for an op with a reserved
+  opcode.
+* G3. Once the block has accepted no op, no tile-write beat, no C read request and no ring packet,
+  and has handed over no C row, for 4,096 core_clk cycles, no gate passes an edge until the next of
+  these. The 4,096 cycles cover the three instructions that can still read A and B after the last
+  transfer (3 × 16 × 256/LANES cycles, 3,072 at 4 lanes), the completion of the last one and the
+  staged transfers behind it.
 
 With CTRL.clock-gate enable clear, every gate passes every edge. In shift, scan_en opens every gate.
 During a core reset every gate is open, so the reset reaches the registers behind it.
@@ -246,7 +255,8 @@ The six macros are A0, A1 (fakeram7_256x32), B0, B1 (fakeram7_64x256) and C0, C1
 (fakeregfile_128x64). Whatever CTRL.clock-gate enable is, and outside a core reset:
 
 * M1. An instruction with opcode 0 or 1 enables its A macro (a_bank) and its B macro (b_bank) for
-  read in the same 512 consecutive cycles, and neither macro of the other bank on its behalf.
+  read in the same 16 × 256/LANES consecutive cycles (512), and neither macro of the other bank on
+  its behalf.
 * M2. An instruction with opcode 0 or 1 reads its C macro (c_bank) 128 times, or not at all with
   zero set, and writes it 128 times, once for each word of two elements.
 * M3. A tile-write beat writes its macro as many times as the table under Tile writes gives: 16
@@ -265,6 +275,10 @@ Resets
 core_rst_n and ring_rst_n are asynchronous at the pins and synchronized by two flops in their own
 domains. A domain's reset rises after the second rising edge of its clock that samples the pin low
 and falls after the second rising edge that samples it high. Both clocks must run during a reset.
+Outside a reset either clock may stop while its domain is idle: core_clk once the block is idle as
+in G3 (section Clock gates and macro enables), ring_clk while the node holds no packet. The node
+keeps forwarding while core_clk is stopped, but a register access waits, with the ring stalled
+behind it, until core_clk runs.
 
 * While a domain's reset is high, every ready and valid output of that domain is low, so no transfer
   completes. After the reset falls, ready outputs stay low for one more cycle and then rise. Valid
@@ -272,11 +286,13 @@ and falls after the second rising edge that samples it high. Both clocks must ru
 * A transfer that completes at the edge where the reset rises was accepted before the reset, and the
   reset discards whatever it started.
 
-Core reset alone clears the op queue, the buffer scoreboard, the lanes, the completion unit, the tile
-write and C read staging and the ring registers (to their reset values). The SRAM contents are kept,
-so a tile or C row that was being written may be incomplete, and an instruction in flight leaves its
-C buffer partly written. The ring node keeps forwarding during a core reset. A register access during
-a core reset is answered with done clear and read data 0, so the ring never stalls on it.
+Core reset alone clears the op queue, the buffer scoreboard, the lanes, the completion unit, the
+tile write and C read staging and the ring registers (to their reset values). The SRAM contents are
+kept, so a tile or C row that was being written may be incomplete, and an instruction in flight
+leaves its C buffer partly written, but each word (an A pair, half a B row, two C elements) holds
+its old or its new value. The ring node keeps forwarding during a core reset. A register access
+whose cycle (section Register ring) falls while the core domain's reset is high is answered with
+done clear and read data 0, so the ring never stalls on it.
 
 Ring reset alone drops the ring node's state and the packet in it. The core keeps running and keeps
 its registers. An access that was crossing when the reset came is performed once in the core domain

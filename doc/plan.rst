@@ -101,9 +101,9 @@ ma·mb·2^(ea + eb − 2) grid units. The largest product is 65504² = 4,290,774
 grid, in both signs.
 
 Each lane also keeps a NaN bit, a +Inf bit, a −Inf bit and an invalid bit, ORed over the 32 products
-of the element. A product with a NaN operand, or of an infinity and a zero, sets the NaN bit. A
-product of an infinity and a nonzero value sets the bit of its infinity, whose sign includes the
-negation of the real op. Neither adds to the sum. FP16 subnormal operands read as zero.
+of the element. A product with a NaN operand, or of an infinity and a zero, sets the NaN bit and no
+infinity bit. Any other product with an infinity operand sets the bit of its infinity, whose sign
+includes the negation of the real op. Neither adds to the sum. FP16 subnormal operands read as zero.
 
 C is an FP32 value and is read at its exact value, subnormals included. Only the FP16 operands read
 subnormals as zero, and only a result is flushed (DR12). With op bit 6 set, C is not read and +0
