@@ -176,7 +176,8 @@ Resets
 core_rst_n and ring_rst_n are asynchronous at the pins and pass two-flop synchronizers inside the
 block, one for each clock. Both clocks must run while a reset is low, for at least three cycles of
 each clock, and each domain leaves reset two edges of its own clock after its pin rises. The ring
-node keeps forwarding packets during a core reset. The interface gives what each reset clears.
+node keeps forwarding packets during a core reset. The interface, section Resets, gives what each
+reset clears and when either clock may stop.
 
 Test
 ----
